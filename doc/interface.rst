@@ -99,8 +99,18 @@ and the counters untouched. An access that the ring frame had already passed
 to the core completes in the core, but its status and read data are lost with
 the frame. Neither reset alone can repeat or lose a later access.
 
+A fragment cut by a core reset is never completed on ``bbN_tx``. The first
+word sent after the reset is the header of a new fragment, and the baseband
+discards the cut fragment when that header arrives. On ``bbN_rx`` each channel
+remembers, outside the core reset, whether the last word it took before the
+reset ended a fragment. If it did not, the channel takes and discards the
+remaining words of the cut fragment up to ``bbN_rx_last`` after the reset.
+
 The first cycle after a reset ends behaves like any other: a transfer offered
-on any port in that cycle is handled normally.
+on any port in that cycle is handled normally. Because every ready output is
+registered, ``s_axis_tready`` and ``bbN_rx_ready`` rise one cycle after the
+internal reset ends, so a transfer offered in that first cycle waits one
+cycle and is then taken.
 
 3 Transmit
 ==========
@@ -132,11 +142,13 @@ case of this list that applies:
    used.
 3. The matching entry has b0 + b1 = 0 (``TX_NO_LOADING``).
 4. The frame buffer has no free page for it, or its queue can take no further
-   aggregate (``TX_NO_BUFFER``).
+   aggregate (``TX_NO_BUFFER``). A queue holds at most two closed aggregates
+   that wait to be sent, and a frame that would close a third is dropped.
 
 Any other frame is accepted (``TX_FRAMES``) and queued for the destination
 node (the index of the matching entry) and its class. The node table in force
-is the one at the frame's last beat.
+is the one at the frame's last beat. Each frame's counter event comes 7 cycles
+after its last beat, in frame order.
 
 3.3 Aggregation
 ---------------
@@ -149,9 +161,12 @@ padding. An accepted frame of length F adds 4 + 4 * ceil(F / 4) bytes.
 When a frame is accepted, its queue's open aggregate is first closed if the
 frame would take it past the byte limit. The frame then joins the open
 aggregate, or opens a new one. The aggregate is closed at once when it then
-holds the frame limit. An open aggregate is also closed when:
+holds the frame limit, or when it could not take even a 64-byte frame
+(A + 68 above the byte limit). An open aggregate is also closed when:
 
-* it has been open for the hold time (``HOLD_TIME``), or
+* it has been open for the hold time, which is read when the aggregate opens
+  and counted in units of 16 cycles, so an aggregate with ``HOLD_TIME`` = H
+  stays open between 16 H - 15 and 16 H cycles, or
 * the free pages of the frame buffer fall below 24, in which case the
   aggregate that was opened first among the open ones is closed, one each
   cycle while the condition holds.
@@ -275,7 +290,11 @@ A rejected fragment is consumed without storing it and counted in
 ``RX_REJECTED``. Accepted fragments are counted in ``RX_FRAGMENTS``.
 
 When channel 0 and channel 1 check fragments of one source in the same cycle,
-channel 0's check is applied first and channel 1's sees its result.
+channel 0's check is applied first and channel 1's sees its result. A
+fragment whose ``src`` is at or above NODES is rejected.
+
+A sender must not run more than 8 aggregates ahead of the oldest one that the
+receiver still waits for, because fragments beyond the window are rejected.
 
 4.2 Release and timeout
 -----------------------
@@ -381,9 +400,16 @@ unchanged. The status is:
   with frames sent as above.
 * 0x00 (done) otherwise.
 
-A frame that ends before its ninth byte is passed on as it came and not
-executed. The master should send 0xFF as the status byte, so that it can see
-that no node answered.
+A read is started once the address bytes have arrived. A write is started
+only once the status byte has arrived, so a frame that ends early never
+writes. A frame is the first 9 valid bytes after a cycle with
+``ring_in_valid`` low, and the first valid byte after a ring reset starts a
+frame. A frame that ends before its ninth byte is passed on unchanged, hop
+included, and is not executed. Valid bytes beyond the ninth pass unchanged. On
+an error or busy status the data bytes leave as they came. A late write still
+completes, but cannot occur at the specified clock frequencies.
+``ring_out_data`` is 0 while ``ring_out_valid`` is low. The master should send
+0xFF as the status byte, so that it can see that no node answered.
 
 7 Registers
 ===========
@@ -415,10 +441,17 @@ Address         Name         Type  Reset        Fields
 0x0100 + k      COUNT_k      RC    0x0          event counter k
 =============== ============ ===== ============ =================================
 
-Entries exist for i = 0 to NODES - 1. A byte limit below 68 acts as 68 and
+Entries exist for i = 0 to NODES - 1. Writes to ID, STATUS and the reserved
+words complete with the done status and change nothing (a write to an
+entry's reserved word still restarts that node's sequence). AGG_LIMITS reads
+back as written, and the clamping below applies to its use. A byte limit below
+68 acts as 68 and
 one above 2,048 as 2,048. A frame limit of 0 acts as 1, and one above 31 as
 31. A hold time of 0 closes each aggregate in the cycle after it opens. A
 write to any word of entry i restarts the sequence of node i (section 3.6).
+
+The free transmit page count in STATUS reads 256 when the transmit path is
+idle, and the receive page counts read 64.
 
 Counters are 32 bits and wrap. A write of any value to a counter clears it.
 The counters are listed in the table below.

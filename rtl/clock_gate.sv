@@ -9,7 +9,7 @@ module clock_gate (
   output logic gclk
 );
 
-  sg13g2_slgcp_1 cell (
+  sg13g2_slgcp_1 latch_gate (
     .CLK  (clk),
     .GATE (enable),
     .SCE  (test_en),

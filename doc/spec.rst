@@ -1,0 +1,336 @@
+..
+   ===========================================================================
+   spec.rst : design specification, floorplan and clocking
+   ===========================================================================
+
+==================================
+Lingcod-AGG design specification
+==================================
+
+1 Design
+========
+
+Lingcod-AGG is the bonded-channel aggregation and distribution engine of a
+coax-to-Ethernet bridge. On transmit it classifies Ethernet frames into
+per-destination queues, packs them into MoCA 2.0 aggregates and splits each
+aggregate over two bonded channels, so that both fragments end on the same
+OFDM symbol. On receive it reorders the fragments per source node, restores
+the aggregates, checks every frame's FCS and sends the good frames back to the
+Ethernet switch. Tables, limits and counters are reached over an 8-bit
+register ring.
+
+The block is built on IHP SG13G2 with a 120 MHz core clock. It holds about
+32,000 standard cells and eight SRAM macros, and is implemented flat as one
+level (``lingcod_agg``). The ports, formats and registers are specified in the
+Lingcod-AGG interface specification. This document describes how the block
+meets them, and derives its sizes, floorplan, clocking and budgets.
+
+1.1 Sizing
+----------
+
+The node table size ``NODES`` sets the number of destination queues
+(2 x ``NODES``) and receive windows (``NODES``). It is a parameter of the top
+level, 16 as planned, and may be set from 12 to 16 after trial synthesis.
+Table 1 will give the synthesized cell count of each unit.
+
+2 Clocks, resets and modes
+==========================
+
+Two clocks enter the block. ``clk`` (120 MHz) runs everything except the ring
+node, which runs on ``ring_clk`` (25 MHz). The clocks are asynchronous, and
+the only crossing between them is the register bridge.
+
+2.1 Register bridge
+-------------------
+
+A ring access crosses into the core as a request toggle and comes back as an
+acknowledge toggle. Each toggle passes through a two-stage synchronizer. The
+address, write data and direction are held stable by the ring node from before
+the request toggles until the acknowledge returns, and the read data and
+status are held by the core half from before the acknowledge toggles until
+the next request, so they are sampled without synchronizers (a qualified
+crossing). The ring node starts a request only when its request toggle equals
+the synchronized acknowledge.
+
+The toggles and their synchronized copies are reset only while both resets are
+asserted. A reset of one domain alone therefore leaves the handshake in step
+and can neither repeat nor lose an access. The core half of the bridge stays
+out of the core reset and answers each request with the error status while the
+synchronized core reset is asserted.
+
+Each path between the domains is bounded by one core period (8.333 ns) with
+``set_max_delay -ignore_clock_latency``, and its hold check is cut, because
+the handshake samples data only after the toggle has passed two stages.
+
+2.2 Resets
+----------
+
+``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through
+two-stage synchronizers (``reset_sync``) in their own domains. In
+``test_mode`` the synchronizers are bypassed, so the reset pins control every
+register during scan. What a reset of one domain alone does at the ports is
+stated in the interface specification, section 2.2.
+
+2.3 Modes
+---------
+
+The two timing modes are given in the table below.
+
+========= =========== ============ ==================================
+Mode      ``clk``     ``ring_clk`` Case analysis
+========= =========== ============ ==================================
+func      8.333 ns    40 ns        ``scan_en`` = 0, ``test_mode`` = 0
+shift     50 ns       50 ns        ``scan_en`` = 1, ``test_mode`` = 1
+========= =========== ============ ==================================
+
+Capture is timed in ``func``.
+
+3 Transmit path
+===============
+
+3.1 Frame buffer
+----------------
+
+The frame buffer holds 256 pages of 64 bytes in four 512x64 single-port banks
+(``tx_bank0`` to ``tx_bank3``). Its 2,048 words of 64 bits are interleaved
+over the banks by the two low word-address bits, so consecutive words of a
+page lie in different banks and the ingress writer and the two fragment
+readers rarely meet on one bank. A frame starts on a fresh page. A 1,518-byte
+frame takes 24 pages, which is why the low-page rule of the packer closes an
+aggregate below 24 free pages.
+
+One descriptor per page is kept in the 256x32 two-port macro ``tx_desc``. It
+holds the link to the next page of the queue and, on a frame's first page, the
+frame length. Port A is written by the ingress, port B is read by the
+distributor as it walks an aggregate's page chain.
+
+3.2 Units
+---------
+
+``tx_ingress`` takes ``s_axis`` one beat a cycle, packs two beats into a
+64-bit word and writes it into the frame buffer as the frame arrives.
+``tx_classifier`` matches the destination address against the node table and
+finds the class from the 802.1Q priority. At the frame's last beat the ingress
+either links the frame into its queue or frees all of its pages at once.
+``tx_page_pool`` keeps the free map of the 256 pages and finds the first free
+page. ``tx_queues`` keeps one open aggregate for each of the 2 x ``NODES``
+queues. ``tx_packer`` applies the close rules and schedules the closed
+aggregates, high class first and round robin over nodes.
+
+``tx_distributor`` walks a closed aggregate's page chain, computes the split,
+and reads the aggregate as two fragments at once, inserting the fragment
+headers, sub-headers, padding and fill words. ``tx_bank_port`` arbitrates the
+four banks between the ingress writes and the two fragment readers. The two
+``tx_channel_pipe`` units hold the output registers of ``bb0_tx`` and
+``bb1_tx``.
+
+3.3 Split
+---------
+
+The split follows the interface specification, section 3.5. With A the
+aggregate length and bn the loadings, the distributor computes
+S = ceil((A + 16) / (b0 + b1)) and the target A b0 / (b0 + b1) with an
+iterative divider (one quotient bit a cycle) before the aggregate's first
+read, while the previous aggregate is still streaming. A is at most 2,048
+bytes and bn at most 1,023, so S fits 12 bits and the target 11.
+
+3.4 Read pipeline
+-----------------
+
+A fragment read goes through the stages below, which keep the bound of 7
+cycles from a bank read to the channel beat that carries its data.
+
+===== ============================================== ====================
+Cycle Stage                                          Place
+===== ============================================== ====================
+0     bank address, enable and select registered     at the bank's pins
+1     SRAM access, data captured                     at the bank's pins
+2     transport register                             between bank and centre
+3     word select, sub-header and padding insertion  distributor
+4     channel output register, ``bbN_tx_data``       channel pipe
+===== ============================================== ====================
+
+Cycles 5 and 6 are spare for a second transport stage or a skid.
+
+4 Receive path
+==============
+
+4.1 Reorder buffer
+------------------
+
+Each channel stores its fragments in its own 512x64 bank (``rx_bank0``,
+``rx_bank1``) of 64 pages of 64 bytes, with page links and the free map in
+flops. The fragment records (first page, length, first sub-header position
+and padding count) are kept in the 256x32 two-port macro ``rx_desc`` at
+address {source, slot, channel}, which covers 16 sources, 8 slots and 2
+channels exactly. Channel 0 writes on port A and channel 1 on port B, and the
+release path reads on a port that is idle in that cycle.
+
+4.2 Units
+---------
+
+Each ``rx_ingress`` lane parses a fragment's header and hands it to
+``rx_tracker``, which decides in the same cycle whether the payload is
+stored. An accepted payload is written into pages of the lane's bank, and the
+lane runs a CRC-32 over every frame wholly inside the fragment. At the
+fragment's end it appends a trailer of two 64-bit words, the frame verdict
+bitmap and the CRC remainder of the cut frame, and writes the record.
+
+``rx_tracker`` holds a window of 8 slots x 2 channels for each source in
+flops, and its check and window update take one cycle for each channel. This
+loop cannot be pipelined, so the tracker is placed between the two receive
+lanes to keep it short. It releases complete aggregates in sequence and skips
+a missing fragment after the reorder timeout.
+
+``rx_fcs_join`` combines the two remainders of a cut frame by a GF(2) multiply
+with x^(8n) modulo the CRC polynomial, one multiply a cycle from a table of 11
+constants (n is at most 1,522, which has 11 bits). ``rx_deaggregator`` reads
+the next aggregate's records and trailers and runs the join one aggregate
+ahead while the current aggregate streams. It strips sub-headers and padding
+and skips failed frames without sending a beat of them.
+
+4.3 Bank bandwidth
+------------------
+
+With both channels at full rate and 64-byte frames, a lane writes 0.5 words a
+cycle into its bank and the deaggregator reads about 0.53, so one bank is
+asked for 1.03 accesses a cycle. The deaggregator's reads win every conflict,
+and each lane holds two words in its write buffer before it lowers
+``bbN_rx_ready``. The input then slows to what the output carries, and
+``m_axis`` keeps one beat a cycle.
+
+5 Register path
+===============
+
+``ring_node`` runs on ``ring_clk``. It delays the ring byte stream by exactly
+10 cycles, decrements the hop count, and for the selected node starts the
+access through ``reg_bridge`` and inserts the read data and status as the
+frame passes. A read request leaves after the address bytes (cycle 4) and
+a write request after the data bytes (cycle 8). The answer returns within
+about three core cycles plus three ring cycles, so the read data are ready
+before the first data byte leaves at cycle 14 and the write status before
+the status byte leaves at cycle 18.
+
+``reg_file`` holds the node table, the limits and the counters, and serves one
+access per request in the cycle after it arrives.
+
+6 Memories
+==========
+
+The eight macros are used as the table below shows. Each sits behind a
+wrapper that ties the BIST inputs off and the delay selects to 1.
+
+=============================== ==================================== ===========================
+Instance                        Macro                                Size (um)
+=============================== ==================================== ===========================
+``tx_bank0`` to ``tx_bank3``    RM_IHPSG13_1P_512x64_c2_bm_bist      784.48 x 191.34
+``rx_bank0``, ``rx_bank1``      RM_IHPSG13_1P_512x64_c2_bm_bist      784.48 x 191.34
+``tx_desc``, ``rx_desc``        RM_IHPSG13_2P_256x32_c2_bm_bist      702.83 x 136.97
+=============================== ==================================== ===========================
+
+Read data leave the 512x64 macro 6.4 to 6.6 ns after its clock at the slow
+corner, and the 256x32 macro after 5.3 ns. Every read bit is therefore
+captured by a register placed against the macro's pin edge, with no logic in
+front of it, and the macros' clock pins are clocked about 1 ns ahead of the
+register tree.
+
+7 Floorplan
+===========
+
+7.1 Area
+--------
+
+The six 512x64 macros cover 6 x 150,103 = 900,617 um2 and the two 256x32
+macros 2 x 96,267 = 192,534 um2, 1.093 mm2 in all. The units hold about 8,500
+flops, which at 63.5 um2 a scan flop give 0.54 mm2, and the other 24,000 cells
+about 0.26 mm2. With 0.80 mm2 of standard cells and the macros at 52%
+utilization, the core is (0.80 + 1.093) / 0.52 = 3.64 mm2. At the 5:1 aspect
+ratio that is 4,266 x 853 um. The outline is fixed at RTL freeze from the
+placed design's area. Utilization is (standard cells + macros) / core area of
+the placed design before the clock tree.
+
+7.2 Macro rows
+--------------
+
+The macros stand in two rows along the long edges, each with its pin edge
+facing the centre channel. The macros' pins are all on one long edge, so the
+north row is placed in R0 (pins facing south) and the south row in MX (pins
+facing north).
+
+::
+
+   north:  clk, rst_n, s_axis_*, m_axis_* in the middle gap
+   +------------------------------------------------------------------------+
+   | rx_bank0 (R0) | tx_desc (R0) |  Ethernet gap  | rx_desc (R0) | rx_bank1 (R0) |
+   |                                                                        |
+   | ring in       centre channel: queues, packer, reg_file, tracker   ring out
+   |                                                                        |
+   | tx_bank0 (MX) | tx_bank1 (MX) | baseband gap | tx_bank2 (MX) | tx_bank3 (MX) |
+   +------------------------------------------------------------------------+
+   south:  bb0_* (west half of the gap), bb1_* (east half)
+
+The south row holds the four transmit banks, 4 x 784.48 = 3,138 um, around a
+gap of about 700 um in which the channel pipes, the distributor, the receive
+lanes and the tracker sit above the baseband pins. The north row holds the
+receive banks at the ends and the descriptor macros beside a gap of about
+900 um, where the Ethernet pins, the ingress, the classifier and the
+deaggregator sit. The centre channel is about 853 - 2 x 191 = 470 um high.
+Macros keep a halo of 20 um and at least 40 um between neighbours, and lie
+flush with the core edge.
+
+Every ``ring_clk`` register, the ring output register included, sits at the
+west end. ``ring_out_*`` cross the strip to the east pins as buffered data,
+which takes about 4 ns of the 24 ns that the output budget leaves.
+
+7.3 Routing and power grid
+--------------------------
+
+Signals route on Metal1 to Metal5. The grid uses Metal1 rails, Metal5 straps
+along the strip and TopMetal1 straps across it. The block's supply pins are
+the TopMetal1 straps, which the chip's TopMetal2 grid joins. Metal5 straps
+also cross every SRAM's Metal4 supply stripes (``VDD!``, ``VDDARRAY!``,
+``VSS!``). The whole 3% static drop (36 mV at 1.2 V) belongs to this block,
+since it is flat.
+
+8 Clock structure and scan
+==========================
+
+``clk`` enters at the middle of the north edge and is carried along the strip
+by a balanced trunk, with leaf trees from its taps. Clock gates
+(``sg13g2_slgcp_1`` behind ``clock_gate``, test enable on ``scan_en``) sit
+next to their registers. Port registers are kept within 300 ps of the mean
+arrival. ``ring_clk`` stays local to the west end.
+
+Full scan uses eight chains of about equal length, stitched by location from
+``scan_in`` on the west to ``scan_out`` on the east. The ``ring_clk``
+registers come first on their chains, so each chain changes clock at most
+once, from ``ring_clk`` to ``clk``, through a lockup latch
+(``sg13g2_dllrq_1``). ``scan_en`` has its own buffer tree, and no chain ends
+on a synchronizer's first stage.
+
+9 Budgets
+=========
+
+The budgets that decide the design are derived below.
+
+================== ==========================================================
+Budget             Derivation
+================== ==========================================================
+SRAM read capture  8.333 - 0.25 (uncertainty) - 6.42 x 1.05 (derate) - 0.15
+                   (setup) = 1.19 ns for wire and skew, plus about 1 ns of
+                   early macro clock
+Ethernet ports     8.333 - 3.3 - 0.25 - 0.30 (port-register offset) = 4.5 ns
+                   inside, before setup and derate
+Baseband ports     8.333 - 3.75 - 0.25 - 0.30 = 4.0 ns inside
+Ring out           40 - 16 = 24 ns for the crossing of about 4.1 mm
+Crossings          one core period, 8.333 ns, on every path between domains
+Standard cells     about 0.80 mm2 at freeze, 15 to 20% more after the tree
+                   and repair
+Static drop        3% of 1.2 V = 36 mV on each rail
+Hold buffers       under 8% of cell area, drive 2 and up
+================== ==========================================================
+
+The delay gates (``sg13g2_dlygate4sd1_1``, ``sd2_1``, ``sd3_1``) and
+``sg13g2_buf_1`` are excluded from the first synthesis on. The kit update
+bans them, and replacing one delay gate would cost four or five changed
+instances in the ECO.

@@ -1,0 +1,613 @@
+// ============================================================================
+// rx_ingress.sv : receive lane, header check, page fill, CRC
+// ============================================================================
+
+module rx_ingress
+  import lingcod_agg_pkg::*;
+#(
+  parameter logic CHANNEL = 1'b0
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        link_rst_n,
+  input  logic        scan_en,
+
+  // Channel stream
+  input  logic [31:0] rx_data,
+  input  logic        rx_last,
+  input  logic        rx_valid,
+  output logic        rx_ready,
+
+  // Header check
+  output logic        chk_valid,
+  output logic [3:0]  chk_src,
+  output logic [11:0] chk_seq,
+  output logic        chk_restart,
+  output logic        chk_single,
+  input  logic        chk_wait,
+  input  logic        chk_accept,
+
+  // Fragment stored
+  output logic        done_valid,
+  output logic [3:0]  done_src,
+  output logic [2:0]  done_slot,
+
+  // Deaggregator side
+  input  logic        bank_read,
+  input  logic [8:0]  bank_read_addr,
+  input  logic        record_read,
+  input  logic [6:0]  record_key,
+  input  logic        free_valid,
+  input  logic [5:0]  free_page,
+  input  logic [5:0]  link_page,
+  output logic [5:0]  link_next,
+  output logic [6:0]  free_pages,
+
+  // Bank and record ports
+  output logic        bank_cs,
+  output logic        bank_we,
+  output logic [8:0]  bank_addr,
+  output logic [63:0] bank_wdata,
+  output logic        desc_cs,
+  output logic        desc_we,
+  output logic [7:0]  desc_addr,
+  output logic [31:0] desc_wdata
+);
+
+  localparam logic [31:0] RESIDUE = 32'hDEBB_20E3;
+
+  // --------------------------------------------------------------------------
+  // Input capture and skid buffer
+  // --------------------------------------------------------------------------
+
+  logic [31:0] capture_data;
+  logic        capture_last;
+  logic        capture_valid;
+  logic        ready_last;
+  logic        capture_gclk;
+  logic        capture_live;
+
+  logic [32:0] hold [2];
+  logic [1:0]  hold_count;
+  logic [1:0]  hold_after;
+
+  logic        in_avail;
+  logic [31:0] in_data;
+  logic        in_last;
+  logic        consume;
+
+  clock_gate capture_gate (
+    .clk     (clk),
+    .enable  (rx_ready),
+    .test_en (scan_en),
+    .gclk    (capture_gclk)
+  );
+
+  always_ff @(posedge capture_gclk) begin
+    capture_data <= rx_data;
+    capture_last <= rx_last;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_valid <= 1'b0;
+      ready_last    <= 1'b0;
+    end else begin
+      capture_valid <= rx_valid;
+      ready_last    <= rx_ready;
+    end
+  end
+
+  assign capture_live = capture_valid & ready_last;
+  assign in_avail     = (hold_count != 2'd0) | capture_live;
+  assign in_data      = (hold_count != 2'd0) ? hold[0][31:0] : capture_data;
+  assign in_last      = (hold_count != 2'd0) ? hold[0][32] : capture_last;
+
+  assign hold_after = hold_count + {1'b0, capture_live} - {1'b0, consume};
+
+  always_ff @(posedge clk) begin
+    if (consume) begin
+      hold[0] <= (hold_count == 2'd2) ? hold[1] : {capture_last, capture_data};
+      hold[1] <= {capture_last, capture_data};
+    end else begin
+      if (hold_count == 2'd0) begin
+        hold[0] <= {capture_last, capture_data};
+      end
+      if (hold_count != 2'd2) begin
+        hold[1] <= {capture_last, capture_data};
+      end
+    end
+  end
+
+  // Ready is registered, so it allows for the word already on its way and
+  // for one more taken in the next cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_count <= 2'd0;
+      rx_ready   <= 1'b0;
+    end else begin
+      hold_count <= hold_after;
+      rx_ready   <= rx_ready ? (hold_after == 2'd0) : (hold_after <= 2'd1);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Port framing across a core reset
+  // --------------------------------------------------------------------------
+
+  // The port's framing state lives outside the core reset, so that the rest
+  // of a fragment cut by a core reset is discarded after it. Ready is low for
+  // the first cycle after the reset, which is when the lane reads the flag.
+  logic port_in_fragment;
+  logic resync_pending;
+
+  always_ff @(posedge clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      port_in_fragment <= 1'b0;
+    end else if (rx_valid && rx_ready) begin
+      port_in_fragment <= !rx_last;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resync_pending <= 1'b1;
+    end else begin
+      resync_pending <= 1'b0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Page pool
+  // --------------------------------------------------------------------------
+
+  logic [63:0] free_map;
+  logic [5:0]  spare;
+  logic        spare_valid;
+  logic        take_page;
+  logic        refill;
+  logic [5:0]  first_free;
+  logic [5:0]  link [RX_PAGES];
+  logic        link_write;
+  logic [5:0]  current_page;
+
+  always_comb begin
+    first_free = 6'd0;
+    for (int i = RX_PAGES - 1; i >= 0; i--) begin
+      if (free_map[i]) begin
+        first_free = 6'(i);
+      end
+    end
+  end
+
+  assign refill = (!spare_valid | take_page) & (free_map != 64'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_map    <= '1;
+      spare       <= 6'd0;
+      spare_valid <= 1'b0;
+      free_pages  <= 7'(RX_PAGES);
+    end else begin
+      for (int i = 0; i < RX_PAGES; i++) begin
+        if (refill && first_free == 6'(i)) begin
+          free_map[i] <= 1'b0;
+        end else if (free_valid && free_page == 6'(i)) begin
+          free_map[i] <= 1'b1;
+        end
+      end
+      if (refill) begin
+        spare       <= first_free;
+        spare_valid <= 1'b1;
+      end else if (take_page) begin
+        spare_valid <= 1'b0;
+      end
+      free_pages <= free_pages + {6'd0, free_valid} - {6'd0, take_page};
+    end
+  end
+
+  // Page links
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < RX_PAGES; i++) begin
+      if (link_write && current_page == 6'(i)) begin
+        link[i] <= spare;
+      end
+    end
+  end
+
+  assign link_next = link[link_page];
+
+  // --------------------------------------------------------------------------
+  // Fragment parse
+  // --------------------------------------------------------------------------
+
+  typedef enum logic [2:0] {
+    HEADER0,
+    HEADER1,
+    PAYLOAD,
+    TRAILER0,
+    TRAILER1,
+    FILL
+  } lane_state_t;
+
+  typedef enum logic [1:0] {
+    TAIL,
+    SUBHEADER,
+    FRAME
+  } region_t;
+
+  lane_state_t state;
+  region_t     region;
+
+  logic [3:0]  header_src;
+  logic [11:0] header_seq;
+  logic        header_restart;
+  logic        header_single;
+  logic [9:0]  header_first;
+  logic [1:0]  header_pad;
+  logic [9:0]  length;
+  logic [9:0]  length_field;
+  logic [9:0]  word_index;
+  logic        ends_after;
+
+  logic [5:0]  first_page;
+  logic        first_valid;
+  logic        page_valid;
+  logic [2:0]  page_word;
+  logic [31:0] low_half;
+
+  logic [31:0] crc;
+  logic [31:0] crc_next;
+  logic [1:0]  crc_bytes;
+  logic [9:0]  frame_left;
+  logic [1:0]  frame_tail_bytes;
+  logic [31:0] bitmap;
+  logic [5:0]  frame_count;
+  logic [31:0] remainder;
+  logic        remainder_taken;
+  logic        verdict;
+  logic [10:0] sub_length;
+  logic [9:0]  sub_words;
+
+  logic        payload_end;
+  logic        need_page;
+  logic        push;
+  logic        push_mark;
+  logic [8:0]  push_addr;
+  logic [63:0] push_data;
+  logic        buffer_room;
+
+  logic        record_valid;
+  logic [7:0]  record_addr;
+  logic [31:0] record_data;
+  logic        record_load;
+
+  assign length_field = in_data[H1_LENGTH_LSB +: 10];
+  assign sub_length   = in_data[10:0];
+  assign sub_words    = 10'(({1'b0, sub_length} + 12'd3) >> 2);
+
+  assign chk_valid   = (state == HEADER1) & in_avail;
+  assign chk_src     = header_src;
+  assign chk_seq     = header_seq;
+  assign chk_restart = header_restart;
+  assign chk_single  = header_single;
+
+  assign payload_end = in_last | (word_index == length - 10'd1);
+  assign need_page   = !word_index[0] & !page_valid;
+
+  assign crc_bytes = (region == TAIL || region == FRAME) && frame_left == 10'd1
+                   ? frame_tail_bytes : 2'd3;
+
+  rx_crc32 crc_unit (
+    .crc_in   (crc),
+    .data     (in_data),
+    .bytes_m1 (crc_bytes),
+    .crc_out  (crc_next)
+  );
+
+  assign verdict = (crc_next == RESIDUE);
+
+  // Consume and write decisions
+  always_comb begin
+    consume    = 1'b0;
+    take_page  = 1'b0;
+    link_write = 1'b0;
+    push       = 1'b0;
+    push_mark  = 1'b0;
+    push_addr  = {current_page, page_word};
+    push_data  = {in_data, low_half};
+    record_load = 1'b0;
+    case (state)
+      HEADER0, FILL: begin
+        consume = in_avail;
+      end
+      HEADER1: begin
+        consume = in_avail & !chk_wait;
+      end
+      PAYLOAD: begin
+        if (in_avail && (!need_page || spare_valid) && (buffer_room || !(word_index[0] || payload_end))) begin
+          consume    = 1'b1;
+          take_page  = need_page;
+          link_write = need_page & first_valid;
+          push       = word_index[0] | payload_end;
+          if (need_page) begin
+            push_addr = {spare, page_word};
+          end
+          if (!word_index[0]) begin
+            push_data = {32'd0, in_data};
+          end
+        end
+      end
+      TRAILER0: begin
+        if ((first_valid || spare_valid) && buffer_room && !record_valid) begin
+          take_page = !first_valid;
+          push      = 1'b1;
+          push_addr = {first_valid ? first_page : spare, 3'd0};
+          push_data = {26'd0, frame_count, bitmap};
+        end
+      end
+      TRAILER1: begin
+        if (buffer_room) begin
+          push        = 1'b1;
+          push_mark   = 1'b1;
+          push_addr   = {first_page, 3'd1};
+          push_data   = {32'd0, remainder};
+          record_load = 1'b1;
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // Lane state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= HEADER0;
+    end else begin
+      case (state)
+        HEADER0: begin
+          if (resync_pending) begin
+            state <= port_in_fragment ? FILL : HEADER0;
+          end else if (consume && !in_last) begin
+            state <= HEADER1;
+          end
+        end
+        HEADER1: begin
+          if (consume) begin
+            if (chk_accept) begin
+              state <= (in_last || length_field == 10'd0) ? TRAILER0 : PAYLOAD;
+            end else begin
+              state <= in_last ? HEADER0 : FILL;
+            end
+          end
+        end
+        PAYLOAD: begin
+          if (consume && payload_end) begin
+            state <= TRAILER0;
+          end
+        end
+        TRAILER0: begin
+          if (push) begin
+            state <= TRAILER1;
+          end
+        end
+        TRAILER1: begin
+          if (push) begin
+            state <= ends_after ? HEADER0 : FILL;
+          end
+        end
+        FILL: begin
+          if (consume && in_last) begin
+            state <= HEADER0;
+          end
+        end
+        default: begin
+          state <= HEADER0;
+        end
+      endcase
+    end
+  end
+
+  // Header fields. Fragments longer than an aggregate are cut at 512 words.
+  always_ff @(posedge clk) begin
+    if (state == HEADER0 && consume) begin
+      header_src     <= in_data[H0_SRC_LSB +: NODE_BITS];
+      header_seq     <= in_data[H0_SEQ_LSB +: SEQ_BITS];
+      header_restart <= in_data[H0_RESTART];
+      header_single  <= in_data[H0_SINGLE];
+    end
+    if (state == HEADER1 && consume) begin
+      header_first <= in_data[H1_FIRST_LSB +: 10];
+      header_pad   <= in_data[H1_PAD_LSB +: 2];
+      length       <= (length_field > 10'd512) ? 10'd512 : length_field;
+      ends_after   <= in_last;
+    end else if (state == PAYLOAD && consume && payload_end) begin
+      ends_after <= in_last;
+    end
+  end
+
+  // Page fill
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_valid <= 1'b0;
+      page_valid  <= 1'b0;
+    end else if (state == HEADER1) begin
+      first_valid <= 1'b0;
+      page_valid  <= 1'b0;
+    end else if (take_page) begin
+      first_valid <= 1'b1;
+      page_valid  <= 1'b1;
+    end else if (state == PAYLOAD && push && page_word == 3'd7) begin
+      page_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == HEADER1) begin
+      word_index <= 10'd0;
+      page_word  <= 3'd2;
+    end else if (state == PAYLOAD && consume) begin
+      word_index <= word_index + 10'd1;
+      if (push) begin
+        page_word <= page_word + 3'd1;
+      end
+    end
+    if (take_page) begin
+      current_page <= spare;
+      if (!first_valid) begin
+        first_page <= spare;
+      end
+    end
+    if (state == PAYLOAD && consume && !word_index[0]) begin
+      low_half <= in_data;
+    end
+  end
+
+  // Frame check over the payload
+  always_ff @(posedge clk) begin
+    if (state == HEADER1) begin
+      region           <= (in_data[H1_FIRST_LSB +: 10] != 10'd0) ? TAIL : SUBHEADER;
+      frame_left       <= in_data[H1_FIRST_LSB +: 10];
+      frame_tail_bytes <= ~in_data[H1_PAD_LSB +: 2];
+      crc              <= 32'd0;
+      bitmap           <= 32'd0;
+      frame_count      <= 6'd0;
+      remainder        <= 32'd0;
+      remainder_taken  <= 1'b0;
+    end else if (state == PAYLOAD && consume) begin
+      case (region)
+        TAIL: begin
+          crc        <= crc_next;
+          frame_left <= frame_left - 10'd1;
+          if (frame_left == 10'd1 || payload_end) begin
+            remainder       <= crc_next;
+            remainder_taken <= 1'b1;
+          end
+          if (frame_left == 10'd1) begin
+            region <= SUBHEADER;
+          end
+        end
+        SUBHEADER: begin
+          crc              <= 32'hFFFF_FFFF;
+          frame_left       <= sub_words;
+          frame_tail_bytes <= sub_length[1:0] - 2'd1;
+          if (sub_words == 10'd0) begin
+            frame_count <= frame_count + {5'd0, !frame_count[5]};
+          end else begin
+            region <= FRAME;
+            if (payload_end && !remainder_taken) begin
+              remainder <= 32'hFFFF_FFFF;
+            end
+          end
+        end
+        default: begin
+          crc        <= crc_next;
+          frame_left <= frame_left - 10'd1;
+          if (frame_left == 10'd1) begin
+            region <= SUBHEADER;
+            if (!frame_count[5]) begin
+              bitmap[frame_count[4:0]] <= verdict;
+            end
+            frame_count <= frame_count + {5'd0, !frame_count[5]};
+          end else if (payload_end && !remainder_taken) begin
+            remainder <= crc_next;
+          end
+        end
+      endcase
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Write buffer and bank port
+  // --------------------------------------------------------------------------
+
+  logic [73:0] buffer [2];
+  logic [1:0]  buffer_count;
+  logic        buffer_pop;
+  logic        mark_pending;
+  logic        write_gclk;
+
+  assign buffer_room  = (buffer_count != 2'd2);
+  assign buffer_pop   = (buffer_count != 2'd0) & !bank_read;
+  assign mark_pending = (buffer_count != 2'd0 && buffer[0][73])
+                      | (buffer_count == 2'd2 && buffer[1][73]);
+
+  always_ff @(posedge clk) begin
+    if (buffer_pop) begin
+      buffer[0] <= (buffer_count == 2'd2) ? buffer[1] : {push_mark, push_addr, push_data};
+      buffer[1] <= {push_mark, push_addr, push_data};
+    end else begin
+      if (buffer_count == 2'd0) begin
+        buffer[0] <= {push_mark, push_addr, push_data};
+      end
+      buffer[1] <= (buffer_count == 2'd2) ? buffer[1] : {push_mark, push_addr, push_data};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer_count <= 2'd0;
+      bank_cs      <= 1'b0;
+      bank_we      <= 1'b0;
+    end else begin
+      buffer_count <= buffer_count + {1'b0, push} - {1'b0, buffer_pop};
+      bank_cs      <= bank_read | buffer_pop;
+      bank_we      <= buffer_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bank_addr <= bank_read ? bank_read_addr : buffer[0][72:64];
+  end
+
+  clock_gate write_gate (
+    .clk     (clk),
+    .enable  (buffer_pop),
+    .test_en (scan_en),
+    .gclk    (write_gclk)
+  );
+
+  always_ff @(posedge write_gclk) begin
+    bank_wdata <= buffer[0][63:0];
+  end
+
+  // --------------------------------------------------------------------------
+  // Fragment record
+  // --------------------------------------------------------------------------
+
+  logic record_write;
+
+  // The deaggregator's record reads take the port first. The record is
+  // written only after its trailer has left the write buffer.
+  assign record_write = record_valid & !mark_pending & !record_read;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_valid <= 1'b0;
+      desc_cs      <= 1'b0;
+      desc_we      <= 1'b0;
+      done_valid   <= 1'b0;
+    end else begin
+      record_valid <= record_load | (record_valid & !record_write);
+      desc_cs      <= record_read | record_write;
+      desc_we      <= record_write;
+      done_valid   <= record_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (record_load) begin
+      record_addr <= {header_src, header_seq[2:0], CHANNEL};
+      record_data <= {4'd0, header_pad, header_first, word_index, first_page};
+    end
+    desc_addr <= record_read ? {record_key, CHANNEL} : record_addr;
+    if (record_write) begin
+      done_src  <= record_addr[7:4];
+      done_slot <= record_addr[3:1];
+    end
+  end
+
+  assign desc_wdata = record_data;
+
+endmodule

@@ -1,0 +1,514 @@
+// ============================================================================
+// rx_tracker.sv : receive windows, release order and reorder timeout
+// ============================================================================
+
+module rx_tracker
+  import lingcod_agg_pkg::*;
+#(
+  parameter int NODES = 16
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       scan_en,
+  input  logic [15:0]                cfg_reorder_time,
+
+  input  logic [1:0]                 chk_valid,
+  input  logic [1:0][NODE_BITS-1:0]  chk_src,
+  input  logic [1:0][SEQ_BITS-1:0]   chk_seq,
+  input  logic [1:0]                 chk_restart,
+  input  logic [1:0]                 chk_single,
+  output logic [1:0]                 chk_wait,
+  output logic [1:0]                 chk_accept,
+
+  input  logic [1:0]                 done_valid,
+  input  logic [1:0][NODE_BITS-1:0]  done_src,
+  input  logic [1:0][2:0]            done_slot,
+
+  output logic                       rel_valid,
+  input  logic                       rel_ready,
+  output logic [NODE_BITS-1:0]       rel_src,
+  output logic [2:0]                 rel_slot,
+  output logic [1:0]                 rel_present,
+  output logic                       rel_discard,
+
+  output logic [1:0]                 rx_count_fragments,
+  output logic [1:0]                 rx_count_rejected,
+  output logic                       rx_count_timeout,
+  output logic                       rx_count_released
+);
+
+  localparam int HI_BITS = SEQ_BITS - 3;
+
+  // --------------------------------------------------------------------------
+  // Window tables
+  // --------------------------------------------------------------------------
+
+  logic [SEQ_BITS-1:0] base      [NODES];
+  logic [NODES-1:0]    synced;
+  logic [NODES-1:0]    flush;
+  logic [7:0]          present0  [NODES];
+  logic [7:0]          present1  [NODES];
+  logic [7:0]          done0     [NODES];
+  logic [7:0]          done1     [NODES];
+  logic [7:0]          single    [NODES];
+  logic [NODES-1:0]    expired;
+
+  logic [NODES-1:0]    holding;
+  logic [NODES-1:0]    complete;
+  logic [NODES-1:0]    running;
+
+  always_comb begin
+    for (int s = 0; s < NODES; s++) begin
+      holding[s] = |(present0[s] | present1[s]);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Source range
+  // --------------------------------------------------------------------------
+
+  logic src_ok0;
+  logic src_ok1;
+
+  if (NODES < (1 << NODE_BITS)) begin : g_partial
+    assign src_ok0 = chk_src[0] < NODE_BITS'(NODES);
+    assign src_ok1 = chk_src[1] < NODE_BITS'(NODES);
+  end else begin : g_full
+    assign src_ok0 = 1'b1;
+    assign src_ok1 = 1'b1;
+  end
+
+  // --------------------------------------------------------------------------
+  // Window check, channel 0
+  // --------------------------------------------------------------------------
+
+  // The window tests compare the upper nine bits for equality against the
+  // base's, so no subtractor sits between the base mux and the decision.
+  logic [SEQ_BITS-1:0]  base0;
+  logic [HI_BITS-1:0]   seq_hi0;
+  logic [HI_BITS-1:0]   seq_hi0_up;
+  logic [HI_BITS-1:0]   seq_hi0_down;
+  logic [2:0]           slot0;
+  logic                 lo_at_or_above0;
+  logic                 in_window0;
+  logic                 late0;
+  logic                 synced0;
+  logic                 flush0;
+  logic                 holding0;
+  logic                 duplicate0;
+  logic                 rel_block0;
+  logic                 set_base0;
+  logic                 start_flush0;
+
+  assign base0        = src_ok0 ? base[chk_src[0]] : '0;
+  assign synced0      = src_ok0 & synced[chk_src[0]];
+  assign flush0       = src_ok0 & flush[chk_src[0]];
+  assign holding0     = src_ok0 & holding[chk_src[0]];
+  assign slot0        = chk_seq[0][2:0];
+  assign duplicate0   = src_ok0 & present0[chk_src[0]][slot0];
+  assign seq_hi0      = chk_seq[0][SEQ_BITS-1:3];
+  assign seq_hi0_up   = seq_hi0 + HI_BITS'(1);
+  assign seq_hi0_down = seq_hi0 - HI_BITS'(1);
+
+  assign lo_at_or_above0 = slot0 >= base0[2:0];
+  assign in_window0      = (seq_hi0 == base0[SEQ_BITS-1:3] & lo_at_or_above0)
+                         | (seq_hi0_down == base0[SEQ_BITS-1:3] & !lo_at_or_above0);
+  assign late0           = (seq_hi0_up == base0[SEQ_BITS-1:3] & lo_at_or_above0)
+                         | (seq_hi0 == base0[SEQ_BITS-1:3] & !lo_at_or_above0);
+
+  assign rel_block0 = rel_valid & rel_src == chk_src[0] & rel_slot == slot0;
+
+  always_comb begin
+    chk_wait[0]   = 1'b0;
+    chk_accept[0] = 1'b0;
+    set_base0     = 1'b0;
+    start_flush0  = 1'b0;
+    if (chk_valid[0] & src_ok0) begin
+      if (flush0) begin
+        chk_wait[0] = 1'b1;
+      end else if (!synced0) begin
+        chk_accept[0] = 1'b1;
+        set_base0     = 1'b1;
+      end else if (in_window0) begin
+        chk_wait[0]   = rel_block0;
+        chk_accept[0] = !rel_block0 & !duplicate0;
+      end else if (late0) begin
+        chk_accept[0] = 1'b0;
+      end else if (chk_restart[0] | !holding0) begin
+        start_flush0  = holding0;
+        chk_wait[0]   = holding0 | rel_block0;
+        chk_accept[0] = !holding0 & !rel_block0;
+        set_base0     = !holding0 & !rel_block0;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Window check, channel 1
+  // --------------------------------------------------------------------------
+
+  // Channel 1 sees channel 0's result for the same source. Its window tests
+  // are made against both the stored base and channel 0's sequence number,
+  // and channel 0's decision picks one.
+  logic                 same_source;
+  logic                 after0;
+  logic [SEQ_BITS-1:0]  base1;
+  logic [HI_BITS-1:0]   seq_hi1;
+  logic [HI_BITS-1:0]   seq_hi1_up;
+  logic [HI_BITS-1:0]   seq_hi1_down;
+  logic [2:0]           slot1;
+  logic                 lo_at_or_above1;
+  logic                 lo_at_or_above1_rebased;
+  logic                 in_window1_stored;
+  logic                 late1_stored;
+  logic                 in_window1_rebased;
+  logic                 late1_rebased;
+  logic                 in_window1;
+  logic                 late1;
+  logic                 synced1;
+  logic                 flush1;
+  logic                 holding1;
+  logic                 duplicate1;
+  logic                 rel_block1;
+  logic                 set_base1;
+  logic                 start_flush1;
+
+  assign same_source  = chk_valid[0] & src_ok0 & chk_src[0] == chk_src[1];
+  assign after0       = same_source & set_base0;
+  assign base1        = src_ok1 ? base[chk_src[1]] : '0;
+  assign synced1      = (src_ok1 & synced[chk_src[1]]) | after0;
+  assign flush1       = (src_ok1 & flush[chk_src[1]]) | (same_source & start_flush0);
+  assign holding1     = (src_ok1 & holding[chk_src[1]]) | (same_source & chk_accept[0]);
+  assign slot1        = chk_seq[1][2:0];
+  assign duplicate1   = src_ok1 & present1[chk_src[1]][slot1];
+  assign seq_hi1      = chk_seq[1][SEQ_BITS-1:3];
+  assign seq_hi1_up   = seq_hi1 + HI_BITS'(1);
+  assign seq_hi1_down = seq_hi1 - HI_BITS'(1);
+
+  assign lo_at_or_above1    = slot1 >= base1[2:0];
+  assign in_window1_stored  = (seq_hi1 == base1[SEQ_BITS-1:3] & lo_at_or_above1)
+                            | (seq_hi1_down == base1[SEQ_BITS-1:3] & !lo_at_or_above1);
+  assign late1_stored       = (seq_hi1_up == base1[SEQ_BITS-1:3] & lo_at_or_above1)
+                            | (seq_hi1 == base1[SEQ_BITS-1:3] & !lo_at_or_above1);
+
+  assign lo_at_or_above1_rebased = slot1 >= slot0;
+  assign in_window1_rebased = (seq_hi1 == seq_hi0 & lo_at_or_above1_rebased)
+                            | (seq_hi1_down == seq_hi0 & !lo_at_or_above1_rebased);
+  assign late1_rebased      = (seq_hi1_up == seq_hi0 & lo_at_or_above1_rebased)
+                            | (seq_hi1 == seq_hi0 & !lo_at_or_above1_rebased);
+
+  assign in_window1 = after0 ? in_window1_rebased : in_window1_stored;
+  assign late1      = after0 ? late1_rebased : late1_stored;
+
+  assign rel_block1 = rel_valid & rel_src == chk_src[1] & rel_slot == slot1;
+
+  always_comb begin
+    chk_wait[1]   = 1'b0;
+    chk_accept[1] = 1'b0;
+    set_base1     = 1'b0;
+    start_flush1  = 1'b0;
+    if (chk_valid[1] & src_ok1) begin
+      if (flush1) begin
+        chk_wait[1] = 1'b1;
+      end else if (!synced1) begin
+        chk_accept[1] = 1'b1;
+        set_base1     = 1'b1;
+      end else if (in_window1) begin
+        chk_wait[1]   = rel_block1;
+        chk_accept[1] = !rel_block1 & !duplicate1;
+      end else if (late1) begin
+        chk_accept[1] = 1'b0;
+      end else if (chk_restart[1] | !holding1) begin
+        start_flush1  = holding1;
+        chk_wait[1]   = holding1 | rel_block1;
+        chk_accept[1] = !holding1 & !rel_block1;
+        set_base1     = !holding1 & !rel_block1;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Release engine
+  // --------------------------------------------------------------------------
+
+  // A source checked in this cycle waits one cycle, unless it is flushing,
+  // because then its checks wait and a stall would never end.
+  logic [NODES-1:0] checked;
+  logic [NODES-1:0] discardable;
+  logic [NODES-1:0] timed_out;
+  logic [NODES-1:0] eligible;
+  logic [NODES-1:0] pick;
+  logic [2:0]       flush_slot [NODES];
+
+  always_comb begin
+    for (int s = 0; s < NODES; s++) begin
+      logic [2:0] b;
+      logic [7:0] slot_done;
+      logic       base_done;
+      logic       base_pair;
+      logic       base_single;
+
+      b           = base[s][2:0];
+      slot_done   = (~present0[s] | done0[s]) & (~present1[s] | done1[s]);
+      base_done   = slot_done[b];
+      base_pair   = present0[s][b] & present1[s][b];
+      base_single = single[s][b] & (present0[s][b] | present1[s][b]);
+
+      complete[s]  = synced[s] & base_done & (base_pair | base_single);
+      running[s]   = synced[s] & holding[s] & !complete[s];
+      timed_out[s] = running[s] & expired[s] & base_done;
+
+      discardable[s] = |(slot_done & (present0[s] | present1[s]));
+      flush_slot[s]  = 3'd0;
+      for (int k = 7; k >= 0; k--) begin
+        if (slot_done[k] & (present0[s][k] | present1[s][k])) begin
+          flush_slot[s] = 3'(k);
+        end
+      end
+
+      checked[s] = (chk_valid[0] & chk_src[0] == NODE_BITS'(s))
+                 | (chk_valid[1] & chk_src[1] == NODE_BITS'(s));
+
+      eligible[s] = !rel_valid
+                  & (flush[s] ? discardable[s] : (complete[s] | timed_out[s]))
+                  & (flush[s] | !checked[s]);
+    end
+  end
+
+  always_comb begin
+    pick = '0;
+    for (int s = NODES - 1; s >= 0; s--) begin
+      if (eligible[s]) begin
+        pick    = '0;
+        pick[s] = 1'b1;
+      end
+    end
+  end
+
+  logic                 load;
+  logic [NODE_BITS-1:0] load_src;
+  logic [2:0]           load_slot;
+  logic [1:0]           load_present;
+  logic                 load_discard;
+  logic                 load_timeout;
+
+  always_comb begin
+    load_src     = '0;
+    load_slot    = '0;
+    load_present = '0;
+    load_discard = 1'b0;
+    load_timeout = 1'b0;
+    for (int s = 0; s < NODES; s++) begin
+      if (pick[s]) begin
+        load_src     = NODE_BITS'(s);
+        load_slot    = flush[s] ? flush_slot[s] : base[s][2:0];
+        load_discard = flush[s] | !complete[s];
+        load_timeout = !flush[s] & !complete[s];
+      end
+    end
+    load_present[0] = present0[load_src][load_slot];
+    load_present[1] = present1[load_src][load_slot];
+  end
+
+  // A timeout with an empty base slot advances the base and sends nothing.
+  assign load = |pick & |load_present;
+
+  logic rel_gclk;
+
+  clock_gate u_rel_gate (
+    .clk     (clk),
+    .enable  (load),
+    .test_en (scan_en),
+    .gclk    (rel_gclk)
+  );
+
+  always_ff @(posedge rel_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      rel_src     <= '0;
+      rel_slot    <= '0;
+      rel_present <= '0;
+      rel_discard <= 1'b0;
+    end else begin
+      rel_src     <= load_src;
+      rel_slot    <= load_slot;
+      rel_present <= load_present;
+      rel_discard <= load_discard;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rel_valid <= 1'b0;
+    end else if (load) begin
+      rel_valid <= 1'b1;
+    end else if (rel_ready) begin
+      rel_valid <= 1'b0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Timer prescaler
+  // --------------------------------------------------------------------------
+
+  logic [3:0] prescale;
+  logic       tick;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prescale <= '0;
+    end else begin
+      prescale <= prescale + 4'd1;
+    end
+  end
+
+  assign tick = prescale == 4'hF;
+
+  // --------------------------------------------------------------------------
+  // Per-source state
+  // --------------------------------------------------------------------------
+
+  logic [NODES-1:0] hit0;
+  logic [NODES-1:0] hit1;
+  logic [NODES-1:0] stored0;
+  logic [NODES-1:0] stored1;
+
+  always_comb begin
+    for (int s = 0; s < NODES; s++) begin
+      hit0[s]    = chk_src[0] == NODE_BITS'(s);
+      hit1[s]    = chk_src[1] == NODE_BITS'(s);
+      stored0[s] = done_valid[0] & done_src[0] == NODE_BITS'(s);
+      stored1[s] = done_valid[1] & done_src[1] == NODE_BITS'(s);
+    end
+  end
+
+  for (genvar s = 0; s < NODES; s++) begin : g_source
+    logic                base_write;
+    logic [SEQ_BITS-1:0] base_next;
+    logic                advance;
+    logic                timer_write;
+    logic [7:0]          clear;
+    logic [7:0]          set0;
+    logic [7:0]          set1;
+    logic                base_gclk;
+    logic                timer_gclk;
+    logic [SEQ_BITS-1:0] base_q;
+    logic [15:0]         timer_q;
+    logic                expired_q;
+
+    assign base[s]    = base_q;
+    assign expired[s] = expired_q;
+
+    assign advance    = pick[s] & !flush[s];
+    assign base_write = (set_base0 & hit0[s]) | (set_base1 & hit1[s]) | advance;
+
+    always_comb begin
+      if (set_base0 & hit0[s]) begin
+        base_next = chk_seq[0];
+      end else if (set_base1 & hit1[s]) begin
+        base_next = chk_seq[1];
+      end else begin
+        base_next = base[s] + SEQ_BITS'(1);
+      end
+    end
+
+    clock_gate u_base_gate (
+      .clk     (clk),
+      .enable  (base_write),
+      .test_en (scan_en),
+      .gclk    (base_gclk)
+    );
+
+    always_ff @(posedge base_gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        base_q <= '0;
+      end else begin
+        base_q <= base_next;
+      end
+    end
+
+    // slot bits
+    assign clear = pick[s] ? (8'd1 << load_slot) : 8'd0;
+    assign set0  = (chk_accept[0] & hit0[s]) ? (8'd1 << slot0) : 8'd0;
+    assign set1  = (chk_accept[1] & hit1[s]) ? (8'd1 << slot1) : 8'd0;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        synced[s]   <= 1'b0;
+        flush[s]    <= 1'b0;
+        present0[s] <= '0;
+        present1[s] <= '0;
+        done0[s]    <= '0;
+        done1[s]    <= '0;
+        single[s]   <= '0;
+      end else begin
+        if ((set_base0 & hit0[s]) | (set_base1 & hit1[s])) begin
+          synced[s] <= 1'b1;
+        end
+
+        if ((start_flush0 & hit0[s]) | (start_flush1 & hit1[s])) begin
+          flush[s] <= 1'b1;
+        end else if (!holding[s]) begin
+          flush[s] <= 1'b0;
+        end
+
+        present0[s] <= (present0[s] & ~clear) | set0;
+        present1[s] <= (present1[s] & ~clear) | set1;
+        done0[s]    <= (done0[s] & ~clear) | (stored0[s] ? (8'd1 << done_slot[0]) : 8'd0);
+        done1[s]    <= (done1[s] & ~clear) | (stored1[s] ? (8'd1 << done_slot[1]) : 8'd0);
+        single[s]   <= (single[s] & ~clear)
+                     | (chk_single[0] ? set0 : 8'd0)
+                     | (chk_single[1] ? set1 : 8'd0);
+      end
+    end
+
+    // Reorder timer. It is loaded while idle and whenever the base moves, and
+    // counts down on each prescaler tick, so expiry comes between
+    // REORDER_TIME x 16 and (REORDER_TIME + 1) x 16 cycles after it starts.
+    assign timer_write = tick | !running[s] | base_write;
+
+    clock_gate u_timer_gate (
+      .clk     (clk),
+      .enable  (timer_write),
+      .test_en (scan_en),
+      .gclk    (timer_gclk)
+    );
+
+    always_ff @(posedge timer_gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        timer_q   <= '0;
+        expired_q <= 1'b0;
+      end else if (!running[s] | base_write) begin
+        timer_q   <= cfg_reorder_time;
+        expired_q <= 1'b0;
+      end else if (timer_q == 16'd0) begin
+        expired_q <= 1'b1;
+      end else begin
+        timer_q   <= timer_q - 16'd1;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Counter events
+  // --------------------------------------------------------------------------
+
+  logic [1:0] rejected;
+
+  assign rejected[0] = chk_valid[0] & !chk_wait[0] & !chk_accept[0];
+  assign rejected[1] = chk_valid[1] & !chk_wait[1] & !chk_accept[1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_count_fragments <= '0;
+      rx_count_rejected  <= '0;
+      rx_count_timeout   <= 1'b0;
+      rx_count_released  <= 1'b0;
+    end else begin
+      rx_count_fragments <= 2'(chk_accept[0]) + 2'(chk_accept[1]);
+      rx_count_rejected  <= 2'(rejected[0]) + 2'(rejected[1]);
+      rx_count_timeout   <= |pick & load_timeout;
+      rx_count_released  <= load & !load_discard;
+    end
+  end
+
+endmodule

@@ -1,0 +1,72 @@
+// ============================================================================
+// tx_channel_pipe.sv : channel transmit output register and skid buffer
+// ============================================================================
+
+module tx_channel_pipe (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // From the distributor
+  input  logic        in_valid,
+  output logic        in_ready,
+  input  logic [31:0] in_data,
+  input  logic        in_last,
+
+  // Baseband
+  output logic [31:0] bb_tx_data,
+  output logic        bb_tx_last,
+  output logic        bb_tx_valid,
+  input  logic        bb_tx_ready
+);
+
+  logic        out_valid;
+  logic [31:0] out_data;
+  logic        out_last;
+  logic        skid_valid;
+  logic [31:0] skid_data;
+  logic        skid_last;
+  logic        push;
+  logic        advance;
+
+  // The port's ready only enables the output and skid registers, next to the
+  // pins. The distributor sees a registered ready, and the skid register
+  // takes the word that it sends in the cycle the port stalls.
+  assign push    = in_valid && in_ready;
+  assign advance = !out_valid || bb_tx_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid  <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      if (advance) begin
+        out_valid  <= skid_valid || push;
+        skid_valid <= 1'b0;
+      end else if (push) begin
+        skid_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      if (skid_valid) begin
+        out_data <= skid_data;
+        out_last <= skid_last;
+      end else begin
+        out_data <= in_data;
+        out_last <= in_last;
+      end
+    end
+    if (push && !advance) begin
+      skid_data <= in_data;
+      skid_last <= in_last;
+    end
+  end
+
+  assign in_ready    = !skid_valid;
+  assign bb_tx_data  = out_data;
+  assign bb_tx_last  = out_last;
+  assign bb_tx_valid = out_valid;
+
+endmodule

@@ -1,0 +1,315 @@
+// ============================================================================
+// tx_split.sv : channel shares and fill words of an aggregate
+// ============================================================================
+
+module tx_split (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // Aggregate and loadings
+  input  logic        start_valid,
+  output logic        start_ready,
+  input  logic [9:0]  words,
+  input  logic [9:0]  loading0,
+  input  logic [9:0]  loading1,
+
+  // Split
+  output logic        result_valid,
+  input  logic        result_ready,
+  output logic [1:0]  channels,
+  output logic [9:0]  share0,
+  output logic [10:0] fill0,
+  output logic [10:0] fill1
+);
+
+  // --------------------------------------------------------------------------
+  // Steps
+  // --------------------------------------------------------------------------
+
+  localparam logic [3:0] IDLE    = 4'd0;
+  localparam logic [3:0] PREPARE = 4'd1;
+  localparam logic [3:0] DIVIDE  = 4'd2;
+  localparam logic [3:0] ROUND   = 4'd3;
+  localparam logic [3:0] PRODUCT = 4'd4;
+  localparam logic [3:0] CROSS   = 4'd5;
+  localparam logic [3:0] RANGE   = 4'd6;
+  localparam logic [3:0] FILL    = 4'd7;
+  localparam logic [3:0] DONE    = 4'd8;
+
+  // Outcome of the range check
+  localparam logic [1:0] ALL_ON_1  = 2'd0;   // S * b0 < 8, channel 0 carries only its header
+  localparam logic [1:0] ALL_ON_0  = 2'd1;   // S * b1 < 8, channel 1 carries only its header
+  localparam logic [1:0] NO_STEP   = 2'd2;   // no multiple of 4 in the range
+  localparam logic [1:0] IN_RANGE  = 2'd3;
+
+  logic [3:0]  state;
+  logic [2:0]  step_count;
+
+  logic [9:0]  words_q;
+  logic [9:0]  b0;
+  logic [9:0]  b1;
+  logic [10:0] sum;
+
+  // Divider registers hold {remainder, dividend and quotient bits}; they hold
+  // the two fill numerators once the divisions are over.
+  logic [22:0] work0;
+  logic [22:0] work1;
+
+  logic [10:0] symbols;
+  logic [9:0]  nearest;
+  logic [20:0] cross0;
+  logic [20:0] cross1;
+  logic [9:0]  share;
+  logic [1:0]  outcome;
+
+  // --------------------------------------------------------------------------
+  // Shared multiplier: words * b0, then S * b0
+  // --------------------------------------------------------------------------
+
+  logic [10:0] multiplicand;
+  logic [20:0] product;
+
+  assign multiplicand = (state == PREPARE) ? {1'b0, words_q} : symbols;
+  assign product      = 21'(multiplicand) * 21'(b0);
+
+  // --------------------------------------------------------------------------
+  // Restoring division, two quotient bits a cycle
+  // --------------------------------------------------------------------------
+
+  function automatic logic [11:0] divide_step(
+    input logic [10:0] remainder,
+    input logic        next_bit,
+    input logic [10:0] divisor
+  );
+    logic [11:0] shifted;
+    logic [10:0] trial;
+    shifted = {remainder, next_bit};
+    trial   = 11'(shifted - {1'b0, divisor});
+    if (shifted >= {1'b0, divisor}) begin
+      divide_step = {1'b1, trial};
+    end else begin
+      divide_step = {1'b0, shifted[10:0]};
+    end
+  endfunction
+
+  function automatic logic [22:0] divide_two(
+    input logic [22:0] work,
+    input logic [10:0] divisor
+  );
+    logic [11:0] first;
+    logic [11:0] second;
+    first      = divide_step(work[22:12], work[11], divisor);
+    second     = divide_step(first[10:0], work[10], divisor);
+    divide_two = {second[10:0], work[9:0], first[11], second[11]};
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Range of the channel 0 share, in words
+  // --------------------------------------------------------------------------
+
+  logic signed [21:0] low_mark;
+  logic signed [21:0] high_mark;
+  logic signed [21:0] nearest_signed;
+  logic               small0;
+  logic               small1;
+  logic               no_step;
+  logic [9:0]         clamped;
+
+  assign low_mark       = $signed({12'd0, words_q}) + 22'sd2 - $signed({3'd0, cross1[20:2]});
+  assign high_mark      = $signed({3'd0, cross0[20:2]}) - 22'sd2;
+  assign nearest_signed = $signed({12'd0, nearest});
+  assign small0         = cross0 < 21'd8;
+  assign small1         = cross1 < 21'd8;
+  assign no_step        = low_mark > high_mark;
+
+  always_comb begin
+    if (nearest_signed < low_mark) begin
+      clamped = low_mark[9:0];
+    end else if (nearest_signed > high_mark) begin
+      clamped = high_mark[9:0];
+    end else begin
+      clamped = nearest;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Fill numerators
+  // --------------------------------------------------------------------------
+
+  // Symbols minus one taken by an 8-byte header alone, for loadings 1 to 7
+  function automatic logic [2:0] header_symbols(input logic [2:0] loading);
+    case (loading)
+      3'd1:    header_symbols = 3'd7;
+      3'd2:    header_symbols = 3'd3;
+      3'd3:    header_symbols = 3'd2;
+      default: header_symbols = 3'd1;
+    endcase
+  endfunction
+
+  logic signed [22:0] span0;
+  logic signed [22:0] span1;
+  logic [1:0]         excess;
+  logic [1:0]         extra;
+  logic signed [22:0] base0;
+  logic signed [22:0] base1;
+  logic signed [22:0] numerator0;
+  logic signed [22:0] numerator1;
+
+  assign span0  = $signed({11'd0, share, 2'd0}) + 23'sd8;
+  assign span1  = $signed({11'd0, words_q - share, 2'd0}) + 23'sd8;
+  assign excess = 2'(span1[1:0] - cross1[1:0]);
+
+  // Extra symbols of channel 1 past S when the range holds no step
+  always_comb begin
+    if (b1 == 10'd1) begin
+      extra = excess - 2'd1;
+    end else if (b1 == 10'd2) begin
+      extra = {1'b0, excess == 2'd3};
+    end else begin
+      extra = 2'd0;
+    end
+  end
+
+  always_comb begin
+    case (outcome)
+      ALL_ON_0: base0 = $signed({10'd0, 13'(header_symbols(b1[2:0])) * 13'(b0)});
+      NO_STEP:  base0 = $signed({2'd0, cross0}) + $signed({11'd0, 12'(extra) * 12'(b0)});
+      default:  base0 = $signed({2'd0, cross0}) - $signed({13'd0, b0});
+    endcase
+    if (outcome == ALL_ON_1) begin
+      base1 = $signed({10'd0, 13'(header_symbols(b0[2:0])) * 13'(b1)});
+    end else begin
+      base1 = $signed({2'd0, cross1}) - $signed({13'd0, b1});
+    end
+  end
+
+  assign numerator0 = (outcome == ALL_ON_1) ? 23'sd0 : base0 + 23'sd1 - span0;
+  assign numerator1 = (outcome == ALL_ON_0 || outcome == NO_STEP) ? 23'sd0 : base1 + 23'sd1 - span1;
+
+  // --------------------------------------------------------------------------
+  // Sequence
+  // --------------------------------------------------------------------------
+
+  assign start_ready  = (state == IDLE);
+  assign result_valid = (state == DONE);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state      <= IDLE;
+      step_count <= 3'd0;
+      channels   <= 2'b00;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (start_valid) begin
+            if (loading0 != 10'd0 && loading1 != 10'd0) begin
+              state    <= PREPARE;
+              channels <= 2'b11;
+            end else begin
+              state    <= DONE;
+              channels <= (loading0 == 10'd0 && loading1 != 10'd0) ? 2'b10 : 2'b01;
+            end
+          end
+        end
+        PREPARE: begin
+          state      <= DIVIDE;
+          step_count <= 3'd0;
+        end
+        DIVIDE: begin
+          step_count <= step_count + 3'd1;
+          if (step_count == 3'd5) begin
+            state <= ROUND;
+          end
+        end
+        ROUND:   state <= PRODUCT;
+        PRODUCT: state <= CROSS;
+        CROSS:   state <= RANGE;
+        RANGE:   state <= FILL;
+        FILL:    state <= DONE;
+        DONE: begin
+          if (result_ready) begin
+            state <= IDLE;
+          end
+        end
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Datapath
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    case (state)
+      IDLE: begin
+        if (start_valid) begin
+          words_q <= words;
+          b0      <= loading0;
+          b1      <= loading1;
+          share   <= (loading0 == 10'd0 && loading1 != 10'd0) ? 10'd0 : words;
+          work0   <= 23'd0;
+          work1   <= 23'd0;
+        end
+      end
+      PREPARE: begin
+        sum   <= {1'b0, b0} + {1'b0, b1};
+        work0 <= {11'd0, words_q, 2'd0} + 23'd16;
+        work1 <= {2'd0, product};
+      end
+      DIVIDE: begin
+        work0 <= divide_two(work0, sum);
+        work1 <= divide_two(work1, sum);
+      end
+      ROUND: begin
+        symbols <= work0[10:0] + {10'd0, work0[22:12] != 11'd0};
+        nearest <= work1[9:0] + {9'd0, {work1[22:12], 1'b0} > {1'b0, sum}};
+        // S * (b0 + b1) from the division: N rounded up to a multiple of the sum
+        cross1  <= {8'd0, {1'b0, words_q, 2'd0} + 13'd16 - {2'd0, work0[22:12]}
+                          + ((work0[22:12] != 11'd0) ? {2'd0, sum} : 13'd0)};
+      end
+      PRODUCT: begin
+        cross0 <= product;
+      end
+      CROSS: begin
+        cross1 <= cross1 - cross0;
+      end
+      RANGE: begin
+        if (small0) begin
+          outcome <= ALL_ON_1;
+          share   <= 10'd0;
+        end else if (small1) begin
+          outcome <= ALL_ON_0;
+          share   <= words_q;
+        end else if (no_step) begin
+          outcome <= NO_STEP;
+          share   <= high_mark[9:0];
+        end else begin
+          outcome <= IN_RANGE;
+          share   <= clamped;
+        end
+      end
+      FILL: begin
+        work0 <= numerator0;
+        work1 <= numerator1;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // --------------------------------------------------------------------------
+  // Result
+  // --------------------------------------------------------------------------
+
+  logic [10:0] rounded0;
+  logic [10:0] rounded1;
+
+  assign rounded0 = work0[12:2] + {10'd0, work0[1:0] != 2'd0};
+  assign rounded1 = work1[12:2] + {10'd0, work1[1:0] != 2'd0};
+
+  assign share0 = share;
+  assign fill0  = ($signed(work0) > 23'sd0 && channels == 2'b11) ? rounded0 : 11'd0;
+  assign fill1  = ($signed(work1) > 23'sd0 && channels == 2'b11) ? rounded1 : 11'd0;
+
+endmodule
