@@ -3,7 +3,7 @@
 // ============================================================================
 
 module lingcod_agg #(
-  parameter int NODES = 16
+  parameter int NODES = 12
 ) (
   // Core clock and reset
   input  logic        clk,

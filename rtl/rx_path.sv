@@ -216,7 +216,8 @@ module rx_path #(
     .rel_discard        (rel_discard),
     .rx_count_fragments (rx_count_fragments),
     .rx_count_rejected  (rx_count_rejected),
-    .timeout_event      (timeout_event)
+    .rx_count_timeout   (timeout_event),
+    .rx_count_released  ()
   );
 
   // --------------------------------------------------------------------------

@@ -411,7 +411,10 @@ module tx_distributor
   logic [11:0]      seq_now;
   logic             restart_now;
 
+  logic [11:0]      seq_next;
+
   assign seq_now     = node_seq[job_node];
+  assign seq_next    = seq_now + 12'd1;
   assign restart_now = node_restarting[job_node];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -426,8 +429,8 @@ module tx_distributor
           node_seq[i]        <= 12'd0;
           node_restarting[i] <= 1'b1;
         end else if (job_start && job_node == 4'(i)) begin
-          node_seq[i] <= node_seq[i] + 12'd1;
-          if (node_seq[i] == 12'd7) begin
+          node_seq[i] <= seq_next;
+          if (seq_now == 12'd7) begin
             node_restarting[i] <= 1'b0;
           end
         end

@@ -201,6 +201,7 @@ module tx_fragment_reader (
   logic [3:0]  slot_count;
   logic        slot_space;
   logic        pair;
+  logic        request_pending;
   logic        request_free;
   logic        is_subheader;
   logic        needs_read;
@@ -354,7 +355,6 @@ module tx_fragment_reader (
   // slot follows the previous read's first slot. A read that lost arbitration
   // then delays the next one instead of crowding its slots, and every word
   // reaches the channel register within 6 cycles of its bank read.
-  logic       request_pending;
   logic [3:0] request_gap;
   logic [3:0] slots_since_read;
   logic [3:0] since_grant;

@@ -356,6 +356,7 @@ module tx_path
   tx_bank_port u_bank_port (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .wr_valid       (wr_valid),
     .wr_word        (wr_word),
     .wr_data        (wr_data),

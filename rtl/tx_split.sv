@@ -50,8 +50,8 @@ module tx_split (
   logic [9:0]  b1;
   logic [10:0] sum;
 
-  // Divider registers hold {remainder, dividend and quotient bits}; they hold
-  // the two fill numerators once the divisions are over.
+  // Each divider register holds the remainder above the dividend bits, which
+  // the quotient bits replace. Both hold the fill numerators afterwards.
   logic [22:0] work0;
   logic [22:0] work1;
 
