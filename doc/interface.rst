@@ -274,17 +274,25 @@ for frames of 64 to 1,518 bytes.
 For each source node the receiver keeps a window of 8 sequence numbers that
 starts at its base. A window is unsynchronized after a core reset. Each
 fragment is checked against the window of its ``src`` in the cycle its second
-header word arrives:
+header word arrives. With ahead = (seq - base) modulo 4,096, the first rule of
+this list that applies decides:
 
 1. An unsynchronized window takes the fragment's sequence number as its base,
    and the fragment is accepted.
-2. A fragment whose sequence number is in the window (seq - base modulo 4,096
-   is below 8) is accepted unless the same sequence number has already been
-   accepted on the same channel, in which case it is rejected as a duplicate.
-3. An out-of-window fragment with ``restart`` set re-bases the window to its
-   sequence number and is accepted. Every fragment held in the old window is
-   discarded.
-4. Any other fragment is rejected as late or out of window.
+2. With ahead below 8, the fragment is accepted unless the same sequence
+   number has already been accepted on the same channel, in which case it is
+   rejected as a duplicate.
+3. With ahead of 4,088 or more (the 8 numbers just below the base), the
+   fragment is late and rejected, even with ``restart`` set.
+4. A fragment with ``restart`` set, or any fragment while the window holds
+   nothing, re-bases the window to its sequence number and is accepted.
+   Every fragment held in the old window is discarded first, and the check
+   waits (``bbN_rx_ready`` low) until they are.
+5. Any other fragment is rejected as out of window.
+
+Rule 3 keeps a second copy of a released restart fragment, or the late half of
+a skipped aggregate, from re-basing the window backwards. The idle case of
+rule 4 lets a window whose fragments were all skipped follow the sender again.
 
 A rejected fragment is consumed without storing it and counted in
 ``RX_REJECTED``. Accepted fragments are counted in ``RX_FRAGMENTS``.
@@ -293,8 +301,18 @@ When channel 0 and channel 1 check fragments of one source in the same cycle,
 channel 0's check is applied first and channel 1's sees its result. A
 fragment whose ``src`` is at or above NODES is rejected.
 
-A sender must not run more than 8 aggregates ahead of the oldest one that the
-receiver still waits for, because fragments beyond the window are rejected.
+The rules hold under these conditions on the link, which the bonded-link
+ordering models of the design specification assume:
+
+* Each channel delivers a source's fragments in the order they were sent.
+* A fragment is delivered or lost before its sender has sent 8 more
+  aggregates to the same node, and a sender does not run more than 8
+  aggregates ahead of the oldest one that the receiver still waits for.
+* A sender restarts its sequence only when nothing of the old sequence can
+  still arrive. For this block as a sender, a node table entry is rewritten
+  only after traffic to that node has stopped for the link delay plus eight
+  reorder timeouts, because the fragment header carries no generation that
+  could tell an old aggregate from a new one with the same number.
 
 4.2 Release and timeout
 -----------------------
@@ -306,8 +324,8 @@ order for each source. Releases of different sources are interleaved in the
 order they become complete, and their order is free.
 
 When the base aggregate is incomplete while any fragment of that source is
-held, a timer runs. After ``REORDER_TIME`` x 16 cycles, the base aggregate is
-skipped: whatever part of it is held is discarded, the base advances by one
+held, a timer runs. After ``REORDER_TIME`` x 16 to (``REORDER_TIME`` + 1) x 16
+cycles, the base aggregate is skipped: whatever part of it is held is discarded, the base advances by one
 and ``RX_TIMEOUTS`` is incremented. The timer restarts whenever the base
 advances.
 

@@ -292,6 +292,19 @@ module rx_tracker
   logic                 load_discard;
   logic                 load_timeout;
 
+  // Each source's candidate slot and its present bits are formed before the
+  // pick, which then only gates them onto the register inputs.
+  logic [2:0] candidate_slot    [NODES];
+  logic [1:0] candidate_present [NODES];
+
+  always_comb begin
+    for (int s = 0; s < NODES; s++) begin
+      candidate_slot[s]       = flush[s] ? flush_slot[s] : base[s][2:0];
+      candidate_present[s][0] = present0[s][candidate_slot[s]];
+      candidate_present[s][1] = present1[s][candidate_slot[s]];
+    end
+  end
+
   always_comb begin
     load_src     = '0;
     load_slot    = '0;
@@ -300,14 +313,13 @@ module rx_tracker
     load_timeout = 1'b0;
     for (int s = 0; s < NODES; s++) begin
       if (pick[s]) begin
-        load_src     = NODE_BITS'(s);
-        load_slot    = flush[s] ? flush_slot[s] : base[s][2:0];
-        load_discard = flush[s] | !complete[s];
-        load_timeout = !flush[s] & !complete[s];
+        load_src     = load_src | NODE_BITS'(s);
+        load_slot    = load_slot | candidate_slot[s];
+        load_present = load_present | candidate_present[s];
+        load_discard = load_discard | flush[s] | !complete[s];
+        load_timeout = load_timeout | (!flush[s] & !complete[s]);
       end
     end
-    load_present[0] = present0[load_src][load_slot];
-    load_present[1] = present1[load_src][load_slot];
   end
 
   // A timeout with an empty base slot advances the base and sends nothing.
