@@ -7,6 +7,7 @@ SHELL       := bash
 .DELETE_ON_ERROR:
 
 include tools/tools.mk
+include model/model.mk
 
 DESIGN := lingcod_agg
 BUILD  := build/flow
@@ -172,3 +173,75 @@ check-floorplan-fails:
 
 clean:
 	rm -rf $(BUILD)
+
+# ----------------------------------------------------------------------------
+# Equivalence of the placed netlist and the RTL
+# ----------------------------------------------------------------------------
+
+include tools/equiv.mk
+
+.PHONY: eqcheck eqcheck-fails
+
+# Global placement is the last netlist of CI. Its flops are scan flops with
+# the scan input on their own output, held off by scan_en.
+eqcheck: $(EQUIV_DIR)/netlist.yaml
+	$(call equiv_run,netlist.yaml) 2>&1 | tee $(EQUIV_DIR)/eqcheck.log
+
+# One NAND2 of the netlist becomes a NOR2 with the same pins. The check
+# must find the difference, and no other outcome passes.
+$(EQUIV_DIR)/wrong/netlist.v: $(EQUIV_INPUTS)/netlist.v
+	@mkdir -p $(@D)
+	sed '0,/^ sg13g2_nand2_1 /s// sg13g2_nor2_1 /' $< > $@
+	@! cmp -s $< $@
+
+eqcheck-fails: $(EQUIV_DIR)/wrong.yaml
+	@status=0; $(call equiv_run,wrong.yaml) > $(EQUIV_DIR)/eqcheck_wrong.log 2>&1 || status=$$?; \
+	grep -E '$(EQUIV_VERDICT)' $(EQUIV_DIR)/eqcheck_wrong.log; \
+	if [ $$status -ne $(EQUIV_DIFFERENT) ]; then \
+	    echo "eqcheck-fails: the check ended with status $$status on the wrong netlist, not with a difference"; exit 1; \
+	fi
+	@echo "eqcheck-fails: the check rejects the wrong netlist, as it must"
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+CI_DIR            := build/ci
+SIGNOFF_CONFIG    := signoff/$(DESIGN).toml
+SIGNOFF_CI_CHECKS ?= lock,design,bench
+SIGNOFF_ACCEPTED  := ^SIGNOFF (PASS|OPEN|PARTIAL)( |$$)
+
+# Each step is a make target, run in this order
+CI_STEPS := ci-signoff ci-flow eqcheck ci-early check-floorplan check-floorplan-fails
+
+.PHONY: ci ci-signoff ci-early
+
+# A step that fails or can't run counts as failed, and the rest still run
+ci:
+	@mkdir -p $(CI_DIR)
+	@rm -f $(CI_DIR)/summary.txt
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then \
+	        result=pass; passed=$$((passed + 1)); \
+	    else \
+	        result=FAIL; failed=$$((failed + 1)); \
+	    fi; \
+	    printf '%-5s %-22s %5d s\n' $$result $$step $$(( $$(date +%s) - start )) | tee -a $(CI_DIR)/summary.txt; \
+	    if [ $$result = FAIL ]; then tail -n 8 $(CI_DIR)/$$step.log | sed 's/^/      /'; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Sign-off checks on the sources alone
+ci-signoff:
+	@mkdir -p $(CI_DIR)
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) 2>&1 | tee $(CI_DIR)/signoff.out
+	@tail -n 1 $(CI_DIR)/signoff.out | grep -qE '$(SIGNOFF_ACCEPTED)'
+
+# Constraints and taps on the placed design; SIGNOFF PARTIAL is its best verdict
+ci-early: $(BUILD)/6_detail_place.odb
+	@mkdir -p $(CI_DIR)
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def 2>&1 | tee $(CI_DIR)/signoff_early.out
+	@tail -n 1 $(CI_DIR)/signoff_early.out | grep -qE '$(SIGNOFF_ACCEPTED)'
