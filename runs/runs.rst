@@ -1,0 +1,20 @@
+..
+   ===========================================================================
+   runs.rst : table of layout runs
+   ===========================================================================
+
+=================
+Lingcod-AGG runs
+=================
+
+Each run that decided something has a record in this folder. The table lists
+them in order. Times are slack at the slow corner (1.08 V, 125 C) with 5% OCV
+and the specification's uncertainty. Hold is at the fast corner once the
+clock tree exists, and at the slow corner with ideal clocks before.
+
+=========== ======== ============ ======== ========= ========= ========= ===== ============ ===========================
+Run         Commit   Stage        WNS (ns) TNS (ns)  Hold (ns) Overflow  DRC   Area (mm2)   Result
+=========== ======== ============ ======== ========= ========= ========= ===== ============ ===========================
+place-01    1125f56  detail place +0.659   0.000     -0.669    n/a       n/a   1.202 cells  placed, ideal clocks;
+                                                                                             hold not yet repaired
+=========== ======== ============ ======== ========= ========= ========= ===== ============ ===========================
