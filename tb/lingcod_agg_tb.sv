@@ -1,0 +1,2138 @@
+// ============================================================================
+// lingcod_agg_tb.sv : self-checking top-level testbench
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module lingcod_agg_tb;
+
+  import lingcod_agg_pkg::*;
+  import agg_model::*;
+
+  // --------------------------------------------------------------------------
+  // Run options
+  // --------------------------------------------------------------------------
+
+  string  test_name       = "workload";
+  int     seed            = 1;
+  real    period_ns       = 8.333;
+  longint watchdog_cycles = 200000;
+  bit     started;
+
+  // --------------------------------------------------------------------------
+  // Clocks and resets
+  // --------------------------------------------------------------------------
+
+  logic   clk        = 1'b0;
+  logic   ring_clk   = 1'b0;
+  logic   rst_n      = 1'b0;
+  logic   ring_rst_n = 1'b0;
+  longint cycle;
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // Copy of the core reset synchronizer, for the bench's view of the reset
+  logic core_sync1;
+  logic core_sync2;
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      core_sync1 <= 1'b0;
+      core_sync2 <= 1'b0;
+    end else begin
+      core_sync1 <= 1'b1;
+      core_sync2 <= core_sync1;
+    end
+
+  wire core_in_reset = !core_sync2;
+  wire core_next_ok  = core_sync1 && rst_n;
+
+  // --------------------------------------------------------------------------
+  // Design
+  // --------------------------------------------------------------------------
+
+  logic [31:0] s_axis_tdata;
+  logic [3:0]  s_axis_tkeep;
+  logic        s_axis_tlast;
+  logic        s_axis_tvalid;
+  logic        s_axis_tready;
+  logic [31:0] m_axis_tdata;
+  logic [3:0]  m_axis_tkeep;
+  logic        m_axis_tlast;
+  logic        m_axis_tvalid;
+  logic        m_axis_tready;
+  logic [31:0] bb0_tx_data;
+  logic        bb0_tx_last;
+  logic        bb0_tx_valid;
+  logic        bb0_tx_ready;
+  logic [31:0] bb0_rx_data;
+  logic        bb0_rx_last;
+  logic        bb0_rx_valid;
+  logic        bb0_rx_ready;
+  logic [31:0] bb1_tx_data;
+  logic        bb1_tx_last;
+  logic        bb1_tx_valid;
+  logic        bb1_tx_ready;
+  logic [31:0] bb1_rx_data;
+  logic        bb1_rx_last;
+  logic        bb1_rx_valid;
+  logic        bb1_rx_ready;
+  logic [7:0]  ring_in_data;
+  logic        ring_in_valid;
+  logic [7:0]  ring_out_data;
+  logic        ring_out_valid;
+  logic [7:0]  scan_out;
+
+  lingcod_agg dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .s_axis_tdata   (s_axis_tdata),
+    .s_axis_tkeep   (s_axis_tkeep),
+    .s_axis_tlast   (s_axis_tlast),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tready  (s_axis_tready),
+    .m_axis_tdata   (m_axis_tdata),
+    .m_axis_tkeep   (m_axis_tkeep),
+    .m_axis_tlast   (m_axis_tlast),
+    .m_axis_tvalid  (m_axis_tvalid),
+    .m_axis_tready  (m_axis_tready),
+    .bb0_tx_data    (bb0_tx_data),
+    .bb0_tx_last    (bb0_tx_last),
+    .bb0_tx_valid   (bb0_tx_valid),
+    .bb0_tx_ready   (bb0_tx_ready),
+    .bb0_rx_data    (bb0_rx_data),
+    .bb0_rx_last    (bb0_rx_last),
+    .bb0_rx_valid   (bb0_rx_valid),
+    .bb0_rx_ready   (bb0_rx_ready),
+    .bb1_tx_data    (bb1_tx_data),
+    .bb1_tx_last    (bb1_tx_last),
+    .bb1_tx_valid   (bb1_tx_valid),
+    .bb1_tx_ready   (bb1_tx_ready),
+    .bb1_rx_data    (bb1_rx_data),
+    .bb1_rx_last    (bb1_rx_last),
+    .bb1_rx_valid   (bb1_rx_valid),
+    .bb1_rx_ready   (bb1_rx_ready),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_data   (ring_in_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_out_data  (ring_out_data),
+    .ring_out_valid (ring_out_valid),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0),
+    .scan_in        (8'h00),
+    .scan_out       (scan_out)
+  );
+
+  // --------------------------------------------------------------------------
+  // Stimulus and capture
+  // --------------------------------------------------------------------------
+
+  bit          loopback;
+  logic [31:0] peer0_data;
+  logic [3:0]  peer0_keep;
+  logic        peer0_last;
+  logic        peer0_valid;
+  logic [31:0] peer1_data;
+  logic [3:0]  peer1_keep;
+  logic        peer1_last;
+  logic        peer1_valid;
+  logic        sink0_ready;
+  logic        sink1_ready;
+
+  // Loopback feeds each transmit channel into its own receive channel
+  assign bb0_rx_data  = loopback ? bb0_tx_data  : peer0_data;
+  assign bb0_rx_last  = loopback ? bb0_tx_last  : peer0_last;
+  assign bb0_rx_valid = loopback ? bb0_tx_valid : peer0_valid;
+  assign bb0_tx_ready = loopback ? bb0_rx_ready : sink0_ready;
+  assign bb1_rx_data  = loopback ? bb1_tx_data  : peer1_data;
+  assign bb1_rx_last  = loopback ? bb1_tx_last  : peer1_last;
+  assign bb1_rx_valid = loopback ? bb1_tx_valid : peer1_valid;
+  assign bb1_tx_ready = loopback ? bb1_rx_ready : sink1_ready;
+
+  agg_stream_source eth_in (
+    .clk (clk), .in_reset (core_in_reset), .next_ok (core_next_ok),
+    .data (s_axis_tdata), .keep (s_axis_tkeep), .last (s_axis_tlast), .valid (s_axis_tvalid),
+    .ready (s_axis_tready)
+  );
+
+  agg_stream_sink eth_out (.clk (clk), .ready (m_axis_tready));
+  agg_stream_sink tx0_sink (.clk (clk), .ready (sink0_ready));
+  agg_stream_sink tx1_sink (.clk (clk), .ready (sink1_ready));
+
+  agg_stream_source #(.RESUME_CUT (1'b1)) peer0 (
+    .clk (clk), .in_reset (core_in_reset), .next_ok (core_next_ok),
+    .data (peer0_data), .keep (peer0_keep), .last (peer0_last), .valid (peer0_valid),
+    .ready (bb0_rx_ready)
+  );
+
+  agg_stream_source #(.RESUME_CUT (1'b1)) peer1 (
+    .clk (clk), .in_reset (core_in_reset), .next_ok (core_next_ok),
+    .data (peer1_data), .keep (peer1_keep), .last (peer1_last), .valid (peer1_valid),
+    .ready (bb1_rx_ready)
+  );
+
+  agg_stream_monitor #(.NAME ("s_axis"), .DUT_VALID (1'b0), .DUT_READY (1'b1), .READY_ALWAYS (1'b1),
+                       .KEEP (1'b1)) s_axis_mon (
+    .clk (clk), .in_reset (core_in_reset), .cycle (cycle),
+    .data (s_axis_tdata), .keep (s_axis_tkeep), .last (s_axis_tlast), .valid (s_axis_tvalid),
+    .ready (s_axis_tready)
+  );
+
+  agg_stream_monitor #(.NAME ("m_axis"), .KEEP (1'b1), .NO_BUBBLE (1'b1)) m_axis_mon (
+    .clk (clk), .in_reset (core_in_reset), .cycle (cycle),
+    .data (m_axis_tdata), .keep (m_axis_tkeep), .last (m_axis_tlast), .valid (m_axis_tvalid),
+    .ready (m_axis_tready)
+  );
+
+  agg_stream_monitor #(.NAME ("bb0_tx"), .CHANNEL (0)) bb0_tx_mon (
+    .clk (clk), .in_reset (core_in_reset), .cycle (cycle),
+    .data (bb0_tx_data), .keep (4'hF), .last (bb0_tx_last), .valid (bb0_tx_valid), .ready (bb0_tx_ready)
+  );
+
+  agg_stream_monitor #(.NAME ("bb1_tx"), .CHANNEL (1)) bb1_tx_mon (
+    .clk (clk), .in_reset (core_in_reset), .cycle (cycle),
+    .data (bb1_tx_data), .keep (4'hF), .last (bb1_tx_last), .valid (bb1_tx_valid), .ready (bb1_tx_ready)
+  );
+
+  agg_stream_monitor #(.NAME ("bb0_rx"), .CHANNEL (0), .DUT_VALID (1'b0), .DUT_READY (1'b1),
+                       .EVENTS (1'b1), .CUT_RESUMES (1'b1)) bb0_rx_mon (
+    .clk (clk), .in_reset (core_in_reset), .cycle (cycle),
+    .data (bb0_rx_data), .keep (4'hF), .last (bb0_rx_last), .valid (bb0_rx_valid), .ready (bb0_rx_ready)
+  );
+
+  agg_stream_monitor #(.NAME ("bb1_rx"), .CHANNEL (1), .DUT_VALID (1'b0), .DUT_READY (1'b1),
+                       .EVENTS (1'b1), .CUT_RESUMES (1'b1)) bb1_rx_mon (
+    .clk (clk), .in_reset (core_in_reset), .cycle (cycle),
+    .data (bb1_rx_data), .keep (4'hF), .last (bb1_rx_last), .valid (bb1_rx_valid), .ready (bb1_rx_ready)
+  );
+
+  agg_ring_master ring (
+    .ring_clk (ring_clk), .ring_rst_n (ring_rst_n),
+    .in_data (ring_in_data), .in_valid (ring_in_valid),
+    .out_data (ring_out_data), .out_valid (ring_out_valid)
+  );
+
+  // --------------------------------------------------------------------------
+  // Models and scoreboards
+  // --------------------------------------------------------------------------
+
+  agg_random rnd;
+  reg_model  regs;
+  tx_model   tx;
+  rx_model   rx;
+  int        next_id = 1;
+  longint    count_base [COUNTERS];
+  bit        allow_tx_drops;
+  bit        models_in_reset = 1'b1;
+  int        frames_out;
+  fragment   rx_plan [2][$];
+  int        peer_first [SOURCES];
+  int        settle_cycles = 700;
+
+  function automatic void models_reset();
+    regs.reset();
+    tx.core_reset();
+    rx.core_reset();
+    foreach (count_base[k])
+      count_base[k] = 0;
+    foreach (peer_first[s])
+      peer_first[s] = -1;
+  endfunction
+
+  // Frames of an aggregate that the specification leaves undefined may leave
+  // m_axis only whole and with a good FCS
+  eth_frame loose_frames[$];
+  int       mixed_out;
+
+  function automatic bit tolerated(eth_frame f);
+    if (!f.fcs_good())
+      return 0;
+    foreach (loose_frames[i])
+      if (loose_frames[i].same(f))
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic longint model_count(int k);
+    case (k)
+      COUNT_TX_FRAMES:     return tx.candidates - tx.skipped;
+      COUNT_TX_NO_MATCH:   return tx.no_match;
+      COUNT_TX_NO_LOADING: return tx.no_loading;
+      COUNT_TX_NO_BUFFER:  return tx.skipped;
+      COUNT_TX_BAD_LENGTH: return tx.bad_length;
+      COUNT_TX_AGGREGATES: return tx.aggregates;
+      COUNT_RX_FRAGMENTS:  return rx.fragments;
+      COUNT_RX_REJECTED:   return rx.rejected;
+      COUNT_RX_TIMEOUTS:   return rx.timeouts;
+      COUNT_RX_FRAMES:     return rx.frames;
+      COUNT_RX_BAD_FCS:    return rx.bad_fcs;
+      default:             return rx.aggregates;
+    endcase
+  endfunction
+
+  // Monitor output into the models, once a cycle after every edge has settled
+  function automatic void pump();
+    longint busy [2];
+
+    while (s_axis_mon.packets.size() > 0) begin
+      stream_packet p = s_axis_mon.packets.pop_front();
+      eth_frame f = new;
+      p.to_bytes(f.data);
+      tx.frame_in(f, p.done);
+    end
+
+    while (bb0_tx_mon.packets.size() > 0)
+      tx.fragment_out(bb0_tx_mon.packets.pop_front());
+    while (bb1_tx_mon.packets.size() > 0)
+      tx.fragment_out(bb1_tx_mon.packets.pop_front());
+    busy[0] = bb0_tx_mon.busy_since;
+    busy[1] = bb1_tx_mon.busy_since;
+    tx.pair(busy);
+
+    // Channel 0 goes first within a cycle
+    forever begin
+      stream_event e;
+      if (bb0_rx_mon.events.size() == 0 && bb1_rx_mon.events.size() == 0)
+        break;
+      if (bb0_rx_mon.events.size() == 0)
+        e = bb1_rx_mon.events.pop_front();
+      else if (bb1_rx_mon.events.size() == 0)
+        e = bb0_rx_mon.events.pop_front();
+      else if (bb0_rx_mon.events[0].cycle <= bb1_rx_mon.events[0].cycle)
+        e = bb0_rx_mon.events.pop_front();
+      else
+        e = bb1_rx_mon.events.pop_front();
+      if (e.kind == EVENT_HEADER)
+        void'(rx.header(e.channel, e.cycle, e.packet.words[0], e.packet.words[1]));
+      else
+        rx.fragment_end(e.channel, e.cycle, e.packet);
+    end
+    rx.advance(cycle);
+
+    while (m_axis_mon.packets.size() > 0) begin
+      stream_packet p = m_axis_mon.packets.pop_front();
+      eth_frame f = new;
+      int src;
+      p.to_bytes(f.data);
+      if (rx.frame_out(f, src))
+        frames_out++;
+      else if (tolerated(f))
+        mixed_out++;
+      else
+        fail($sformatf("m_axis: unexpected %s", f.describe()));
+    end
+
+    // Everything in flight is dropped by a core reset
+    if (core_in_reset && !models_in_reset) begin
+      models_reset();
+      models_in_reset = 1;
+    end else if (!core_in_reset)
+      models_in_reset = 0;
+  endfunction
+
+  // Hands the peer's fragments to the channel sources, paced by the window
+  function automatic bit gate_open(int src, int seq);
+    if (!rx.win[src].synced) begin
+      if (peer_first[src] < 0)
+        peer_first[src] = seq;
+      return rx.distance(seq, peer_first[src]) < WINDOW - 2;
+    end
+    return rx.in_reach(src, seq, 2, cycle, settle_cycles);
+  endfunction
+
+  function automatic void feed_peer();
+    for (int c = 0; c < 2; c++) begin
+      bit blocked [SOURCES];
+      int pending = (c == 0) ? peer0.queue.size() : peer1.queue.size();
+      if (pending > 0 || loopback)
+        continue;
+      foreach (blocked[s])
+        blocked[s] = 0;
+      for (int i = 0; i < rx_plan[c].size(); i++) begin
+        fragment f = rx_plan[c][i];
+        if (blocked[f.src])
+          continue;
+        if (f.not_before <= cycle && (f.force_send || gate_open(f.src, f.seq))) begin
+          stream_packet p = new;
+          p.words     = f.words;
+          p.last_keep = 4'b1111;
+          if (c == 0)
+            peer0.queue.push_back(p);
+          else
+            peer1.queue.push_back(p);
+          rx_plan[c].delete(i);
+          break;
+        end
+        blocked[f.src] = 1;
+      end
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    now = cycle;
+    if (started) begin
+      pump();
+      feed_peer();
+      if (errors >= 100)
+        finish_run();
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Run control
+  // --------------------------------------------------------------------------
+
+  task automatic finish_run();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  initial begin
+    wait (started);
+    while (cycle < watchdog_cycles)
+      @(posedge clk);
+    fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
+    finish_run();
+  end
+
+  task automatic wait_cycles(int n);
+    repeat (n)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_ring(int n);
+    repeat (n)
+      @(posedge ring_clk);
+  endtask
+
+  // Core reset held for the given cycles, asserted just after an edge
+  task automatic core_reset(int cycles);
+    @(posedge clk);
+    #2;
+    rst_n = 1'b0;
+    wait_cycles(cycles);
+    #2;
+    rst_n = 1'b1;
+  endtask
+
+  // Returns at the first edge after the core reset has ended
+  task automatic wait_core_out_of_reset();
+    do
+      @(posedge clk);
+    while (core_in_reset);
+  endtask
+
+  task automatic ring_reset(int cycles);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    wait_ring(cycles);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Register access
+  // --------------------------------------------------------------------------
+
+  function automatic void model_write(int address, bit [31:0] data);
+    regs.write(address, data);
+    if (address >= REG_NODE_BASE && address < REG_NODE_BASE + 4 * nodes)
+      tx.entry_written((address - REG_NODE_BASE) / 4);
+    if (address >= REG_COUNT_BASE && address < REG_COUNT_BASE + COUNTERS)
+      count_base[address - REG_COUNT_BASE] = model_count(address - REG_COUNT_BASE);
+  endfunction
+
+  function automatic bit [7:0] expected_status(int address);
+    return (regs.kind(address) == REG_NONE) ? RING_STATUS_ERROR : RING_STATUS_OK;
+  endfunction
+
+  task automatic reg_write(int address, bit [31:0] data);
+    ring_txn t = ring_frame(0, 1, address, data);
+    ring.transact(t);
+    if (t.lost) begin
+      fail($sformatf("ring write 0x%04h lost", address));
+      return;
+    end
+    expect_equal(t.status(), expected_status(address), $sformatf("status of write 0x%04h", address));
+    if (t.status() == RING_STATUS_OK)
+      model_write(address, data);
+  endtask
+
+  task automatic reg_read(int address, output bit [31:0] value);
+    ring_txn t = ring_frame(0, 0, address, 32'h5A5A_A5A5);
+    ring.transact(t);
+    value = 0;
+    if (t.lost) begin
+      fail($sformatf("ring read 0x%04h lost", address));
+      return;
+    end
+    expect_equal(t.status(), expected_status(address), $sformatf("status of read 0x%04h", address));
+    value = t.read_data();
+  endtask
+
+  task automatic reg_expect(int address, bit [31:0] want);
+    bit [31:0] got;
+    reg_read(address, got);
+    expect_equal(got, want, $sformatf("register 0x%04h", address));
+  endtask
+
+  task automatic configure(int node_id, int byte_limit, int frame_limit, int hold, int reorder);
+    reg_write(REG_NODE_ID, node_id);
+    reg_write(REG_AGG_LIMITS, (frame_limit << 16) | byte_limit);
+    reg_write(REG_HOLD_TIME, hold);
+    reg_write(REG_REORDER_TIME, reorder);
+  endtask
+
+  task automatic program_node(int i, bit [47:0] mac, int b0, int b1, bit valid = 1'b1);
+    reg_write(REG_NODE_BASE + 4 * i, mac[31:0]);
+    reg_write(REG_NODE_BASE + 4 * i + 1, {valid, 15'd0, mac[47:32]});
+    reg_write(REG_NODE_BASE + 4 * i + 2, {6'd0, b1[9:0], 6'd0, b0[9:0]});
+  endtask
+
+  task automatic set_loading(int i, int b0, int b1);
+    reg_write(REG_NODE_BASE + 4 * i + 2, {6'd0, b1[9:0], 6'd0, b0[9:0]});
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Traffic helpers
+  // --------------------------------------------------------------------------
+
+  function automatic eth_frame frame_to(bit [47:0] mac, int length, int priority_code);
+    eth_frame f = make_frame(mac, length, priority_code, next_id, rnd);
+    next_id++;
+    return f;
+  endfunction
+
+  function automatic int random_priority();
+    int p = rnd.range(-2, 7);
+    return (p < 0) ? -1 : p;
+  endfunction
+
+  function automatic int random_length(int with_tag);
+    case (rnd.range(0, 5))
+      0:       return rnd.range(64, 67);
+      1:       return rnd.range(1515, with_tag ? 1522 : 1518);
+      default: return rnd.range(64, with_tag ? 1522 : 1518);
+    endcase
+  endfunction
+
+  function automatic eth_frame random_frame(bit [47:0] mac);
+    int p = random_priority();
+    return frame_to(mac, random_length(p >= 0), p);
+  endfunction
+
+  task automatic send_frame(eth_frame f);
+    eth_in.queue.push_back(frame_packet(f));
+  endtask
+
+  // Depth 0 waits for the last beat and the frame's counter event after it
+  task automatic wait_ingress(int depth = 0);
+    while (eth_in.queue.size() > depth)
+      @(posedge clk);
+    if (depth == 0) begin
+      while (!eth_in.idle())
+        @(posedge clk);
+      wait_cycles(12);
+    end
+  endtask
+
+  // Queues an aggregate of the peer on both channels
+  function automatic void peer_send(peer_node peer, aggregate agg, bit prio, int skew = 0,
+                                    bit drop0 = 0, bit drop1 = 0);
+    fragment f0;
+    fragment f1;
+    peer.send(agg, regs.node_id[3:0], prio, f0, f1);
+    if (f0 != null && !drop0) begin
+      f0.not_before = cycle;
+      rx_plan[0].push_back(f0);
+    end
+    if (f1 != null && !drop1) begin
+      f1.not_before = cycle + skew;
+      rx_plan[1].push_back(f1);
+    end
+  endfunction
+
+  function automatic aggregate peer_aggregate(int mode, int src);
+    aggregate agg = new;
+    int limit = 2048;
+    forever begin
+      int p = random_priority();
+      int n;
+      eth_frame f;
+      case (mode)
+        0:       n = 64;
+        1:       n = 1518;
+        default: n = random_length(p >= 0);
+      endcase
+      if (agg.bytes() + aggregate_growth(n) > limit || agg.frames.size() == 31)
+        break;
+      f = frame_to(node_mac(src), n, mode == 2 ? p : -1);
+      f.source = src;
+      agg.add(f);
+      if (mode == 1)
+        break;
+    end
+    return agg;
+  endfunction
+
+  task automatic wait_plan(int depth);
+    while (rx_plan[0].size() > depth || rx_plan[1].size() > depth)
+      @(posedge clk);
+  endtask
+
+  function automatic bit design_quiet();
+    return eth_in.idle() && peer0.idle() && peer1.idle() && rx_plan[0].size() == 0 &&
+           rx_plan[1].size() == 0 && m_axis_tvalid !== 1'b1 && bb0_tx_valid !== 1'b1 &&
+           bb1_tx_valid !== 1'b1 && rx.idle() && rx.outstanding() == 0;
+  endfunction
+
+  task automatic wait_quiet(int quiet = 200, longint limit = 100000);
+    longint since = cycle;
+    int run = 0;
+    while (run < quiet) begin
+      @(posedge clk);
+      run = design_quiet() ? run + 1 : 0;
+      if (cycle - since > limit) begin
+        fail($sformatf("no quiet after %0d cycles: %0d frames due on m_axis, %0d fragments planned, receive model %s",
+                       limit, rx.outstanding(), rx_plan[0].size() + rx_plan[1].size(),
+                       rx.idle() ? "idle" : "holding fragments"));
+        return;
+      end
+    end
+  endtask
+
+  // Counters, buffer status and leftovers once traffic has drained
+  task automatic final_checks();
+    bit [31:0] value;
+    int leftover;
+    wait_quiet();
+    leftover = tx.outstanding();
+    if (leftover > 0) begin
+      if (!allow_tx_drops)
+        fail($sformatf("%0d accepted frames never left on bbN_tx", leftover));
+      tx.skipped += leftover;
+      for (int q = 0; q < QUEUES; q++)
+        tx.pending[q].delete();
+    end
+    if (!allow_tx_drops && tx.skipped > 0)
+      fail($sformatf("%0d frames dropped for lack of buffer", tx.skipped));
+    if (tx.waiting[0].size() + tx.waiting[1].size() > 0)
+      fail($sformatf("%0d transmit fragments without a partner", tx.waiting[0].size() + tx.waiting[1].size()));
+    for (int k = 0; k < COUNTERS; k++) begin
+      reg_read(REG_COUNT_BASE + k, value);
+      expect_equal(value, 32'(model_count(k) - count_base[k]), $sformatf("COUNT_%0d", k));
+    end
+    reg_expect(REG_STATUS, STATUS_IDLE);
+    $display("summary: %0d frames in, %0d aggregates out, %0d dropped for buffer; %0d fragments in, %0d rejected, %0d timeouts, %0d frames out, %0d bad FCS",
+             tx.candidates, tx.aggregates, tx.skipped, rx.fragments, rx.rejected, rx.timeouts,
+             frames_out, rx.bad_fcs);
+  endtask
+
+  task automatic start_up();
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    wait_cycles(8);
+    started = 1;
+    #3;
+    rst_n = 1'b1;
+    wait_ring(2);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    wait_core_out_of_reset();
+    wait_ring(3);
+    find_nodes();
+  endtask
+
+  // The last entry that answers without an error gives the table size
+  task automatic find_nodes();
+    for (int n = NODES; n > 0; n--) begin
+      ring_txn t = ring_frame(0, 0, REG_NODE_BASE + 4 * (n - 1), 0);
+      ring.transact(t);
+      if (!t.lost && t.status() == RING_STATUS_OK) begin
+        nodes = n;
+        break;
+      end
+    end
+    if (nodes < 12)
+      fail($sformatf("node table of %0d entries", nodes));
+    $display("node table of %0d entries", nodes);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Workload: both directions at full rate
+  // --------------------------------------------------------------------------
+
+  task automatic test_workload();
+    int       phase_cycles = 6000;
+    longint   tx_start;
+    longint   tx_end;
+    longint   rx_end;
+    longint   tx_beats0;
+    longint   tx_beats1;
+    longint   rx_beats0;
+    longint   rx_beats1;
+    longint   rx_start;
+    bit       rx_window_open;
+    peer_node peers [3];
+    int       sizes [5] = '{200, 512, 96, 1000, 333};
+
+    watchdog_cycles = 90000;
+    configure(1, 2048, 31, 4, 16'h0400);
+    for (int i = 0; i < 5; i++)
+      program_node(2 + i, node_mac(2 + i), sizes[i], sizes[i]);
+    peers[0] = new(6, 100, 300, 300);
+    peers[1] = new(9, 4000, 250, 250);
+    peers[2] = new(11, 0, 150, 150);
+
+    fork
+      // Ethernet in, one beat every cycle
+      begin
+        tx_start = cycle;
+        for (int phase = 0; phase < 3; phase++) begin
+          while (cycle < tx_start + (phase + 1) * phase_cycles) begin
+            if (eth_in.queue.size() < 3) begin
+              int p = random_priority();
+              int n = (phase == 0) ? 64 : (phase == 1) ? 1518 : random_length(p >= 0);
+              send_frame(frame_to(node_mac(2 + rnd.range(0, 4)), n, phase == 1 ? -1 : p));
+            end else
+              @(posedge clk);
+          end
+        end
+        tx_end = cycle;
+        tx_beats1 = s_axis_mon.beats;
+      end
+
+      // Both receive channels at full rate
+      begin
+        int k = 0;
+        longint start = cycle;
+        for (int phase = 0; phase < 3; phase++) begin
+          while (cycle < start + (phase + 1) * phase_cycles) begin
+            if (rx_plan[0].size() < 2 && rx_plan[1].size() < 2) begin
+              peer_send(peers[k % 3], peer_aggregate(phase, peers[k % 3].src), rnd.range(0, 1));
+              k++;
+            end else
+              @(posedge clk);
+          end
+        end
+        while (rx_plan[0].size() > 0 || rx_plan[1].size() > 0 || !peer0.idle() || !peer1.idle())
+          @(posedge clk);
+        rx_end = cycle;
+        rx_beats1 = m_axis_mon.beats;
+      end
+
+      // Measurement windows
+      begin
+        wait_cycles(300);
+        tx_beats0 = s_axis_mon.beats;
+        while (m_axis_mon.beats == 0)
+          @(posedge clk);
+        wait_cycles(1500);
+        rx_start  = cycle;
+        rx_beats0 = m_axis_mon.beats;
+      end
+    join
+
+    wait_quiet(200, 60000);
+    reg_write(REG_HOLD_TIME, 0);
+    final_checks();
+    if (rx_end <= rx_start)
+      fail("workload: receive window is empty");
+    $display("workload: transmit window %0d to %0d, receive window %0d to %0d", tx_start + 300, tx_end,
+             rx_start, rx_end);
+    $display("workload: longest idle run inside a fragment, channel 0 %0d, channel 1 %0d cycles",
+             bb0_tx_mon.longest_gap, bb1_tx_mon.longest_gap);
+    $display("FIGURE tx_beats_per_cycle %0.4f", real'(tx_beats1 - tx_beats0) / real'(tx_end - tx_start - 300));
+    $display("FIGURE rx_beats_per_cycle %0.4f",
+             rx_end > rx_start ? real'(rx_beats1 - rx_beats0) / real'(rx_end - rx_start) : 0.0);
+    $display("FIGURE workload_start_ns %0d", longint'(real'(tx_start) * period_ns));
+    $display("FIGURE workload_end_ns %0d", longint'(real'(tx_end) * period_ns));
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Classification, priority and scheduling
+  // --------------------------------------------------------------------------
+
+  task automatic test_classify();
+    bit [47:0] mac_a = node_mac(0);
+    bit [47:0] mac_b = node_mac(1);
+    bit [47:0] mac_c = node_mac(3);
+    bit [47:0] mac_d = node_mac(4);
+    bit [47:0] mac_e = node_mac(5);
+    bit [47:0] mac_f = node_mac(6);
+    bit [47:0] mac_g = node_mac(0) ^ 48'h0100_0000_0000;
+    bit [47:0] mac_h = node_mac(11);
+    bit [47:0] macs [8];
+    eth_frame  batch[$];
+    int        marker;
+    int        highs;
+    int        last_node;
+    int        remaining [NODES];
+
+    watchdog_cycles = 120000;
+    configure(1, 2048, 31, 2, 16'h0100);
+    program_node(0, mac_a, 100, 100);
+    program_node(1, mac_b, 200, 300);
+    program_node(2, mac_a, 50, 50);
+    program_node(3, mac_c, 100, 100, 0);
+    program_node(4, mac_d, 0, 0);
+    program_node(5, mac_e, 0, 400);
+    program_node(6, mac_f, 300, 0);
+    program_node(7, mac_c, 120, 80);
+    program_node(9, mac_g, 64, 64);
+    macs = '{mac_a, mac_b, mac_c, mac_d, mac_e, mac_f, mac_g, mac_h};
+
+    // Every class code on every address
+    foreach (macs[m])
+      for (int p = -1; p < 8; p++)
+        batch.push_back(frame_to(macs[m], rnd.range(64, 300), p));
+
+    // Length limits, tagged and untagged
+    foreach (macs[m]) begin
+      if (m == 2 || m == 7)
+        continue;
+      batch.push_back(frame_to(macs[m], 63, -1));
+      batch.push_back(frame_to(macs[m], 64, -1));
+      batch.push_back(frame_to(macs[m], 1518, -1));
+      batch.push_back(frame_to(macs[m], 1519, -1));
+      batch.push_back(frame_to(macs[m], 1522, 3));
+      batch.push_back(frame_to(macs[m], 1522, 5));
+      batch.push_back(frame_to(macs[m], 1519, 6));
+      batch.push_back(frame_to(macs[m], 1523, 7));
+      batch.push_back(frame_to(macs[m], 1523, 1));
+      batch.push_back(frame_to(macs[m], 63, 4));
+    end
+
+    // A service tag is not 802.1Q and stays low
+    begin
+      eth_frame f = frame_to(mac_b, 200, -1);
+      f.data[12] = 8'h88;
+      f.data[13] = 8'hA8;
+      f.data[14] = 8'hE0;
+      f.seal();
+      batch.push_back(f);
+    end
+
+    // Shuffled
+    for (int i = batch.size() - 1; i > 0; i--) begin
+      int j = rnd.range(0, i);
+      eth_frame t = batch[i];
+      batch[i] = batch[j];
+      batch[j] = t;
+    end
+    foreach (batch[i]) begin
+      send_frame(batch[i]);
+      wait_ingress(3);
+    end
+    wait_ingress();
+    wait_quiet();
+    if (tx.no_match == 0 || tx.no_loading == 0 || tx.bad_length == 0)
+      fail("classify: a drop case was not produced");
+
+    // High class first, round robin over nodes, while both channels are held
+    tx0_sink.ready_percent = 0;
+    tx1_sink.ready_percent = 0;
+    reg_write(REG_HOLD_TIME, 0);
+    marker = tx.seen.size();
+    for (int r = 0; r < 4; r++)
+      foreach (macs[m])
+        if (m == 0 || m == 1 || m == 6)
+          send_frame(frame_to(macs[m], 64, (r == 0) ? -1 : (r == 3) ? 2 : 3 + r));
+    wait_ingress();
+    wait_cycles(400);
+    tx0_sink.ready_percent = 100;
+    tx1_sink.ready_percent = 100;
+    wait_quiet();
+    if (tx.seen.size() != marker + 12)
+      fail($sformatf("classify: %0d aggregates after the hold, expected 12", tx.seen.size() - marker));
+    else begin
+      for (int i = marker; i < tx.seen.size(); i++)
+        if (tx.verbose)
+          $display("classify: aggregate %0d node %0d class %0d offered at %0d, frames accepted at %0d",
+                   i - marker, tx.seen[i].dst, tx.seen[i].prio, tx.seen[i].start, tx.seen[i].first_accepted);
+
+      // A high-class aggregate that was waiting when a low-class one closed goes first
+      for (int i = marker; i < tx.seen.size(); i++)
+        for (int j = marker; j < tx.seen.size(); j++)
+          if (tx.seen[i].prio && !tx.seen[j].prio && tx.seen[i].first_accepted < tx.seen[j].first_accepted &&
+              tx.seen[j].start < tx.seen[i].start)
+            fail($sformatf("classify: low-class aggregate for node %0d closed after a high-class one for node %0d and went first",
+                           tx.seen[j].dst, tx.seen[i].dst));
+
+      // Round robin: no node twice in a row while another waits
+      highs = 0;
+      foreach (remaining[n])
+        remaining[n] = 0;
+      for (int i = marker; i < tx.seen.size(); i++)
+        if (tx.seen[i].prio) begin
+          highs++;
+          remaining[tx.seen[i].dst]++;
+        end
+      last_node = -1;
+      for (int i = marker; i < tx.seen.size(); i++) begin
+        agg_record r = tx.seen[i];
+        if (r.prio) begin
+          int others = 0;
+          foreach (remaining[n])
+            if (n != r.dst)
+              others += remaining[n];
+          if (r.dst == last_node && others > 0)
+            fail($sformatf("classify: node %0d served twice in a row while others wait", r.dst));
+          last_node = r.dst;
+          remaining[r.dst]--;
+          highs--;
+        end
+      end
+    end
+    reg_write(REG_HOLD_TIME, 2);
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Close rules
+  // --------------------------------------------------------------------------
+
+  // Frames of one queue, sent back to back, must close by bytes and frames alone.
+  // The hold time of 640 cycles outlasts every aggregate but the last one.
+  task automatic close_by_limits(int byte_limit, int frame_limit, int lengths[$], int node);
+    int marker;
+    int effective_bytes;
+    int effective_frames;
+    int expect_counts[$];
+    int used = 0;
+    int count = 0;
+    int k = 0;
+
+    reg_write(REG_HOLD_TIME, 40);
+    reg_write(REG_AGG_LIMITS, (frame_limit << 16) | byte_limit);
+    effective_bytes  = regs.byte_limit();
+    effective_frames = regs.frame_limit();
+    marker = tx.seen.size();
+    foreach (lengths[i]) begin
+      int g = aggregate_growth(lengths[i]);
+      if (count > 0 && used + g > effective_bytes) begin
+        expect_counts.push_back(count);
+        used = 0;
+        count = 0;
+      end
+      used += g;
+      count++;
+      if (count == effective_frames || used + 68 > effective_bytes) begin
+        expect_counts.push_back(count);
+        used = 0;
+        count = 0;
+      end
+      send_frame(frame_to(node_mac(node), lengths[i], -1));
+    end
+    if (count > 0)
+      expect_counts.push_back(count);
+    wait_ingress();
+    wait_quiet(800);
+    for (int i = marker; i < tx.seen.size(); i++) begin
+      if (tx.seen[i].dst != node)
+        continue;
+      if (k < expect_counts.size() && tx.seen[i].frame_tags.size() != expect_counts[k])
+        fail($sformatf("close rules: limits %0d bytes, %0d frames: aggregate %0d holds %0d frames, expected %0d",
+                       byte_limit, frame_limit, k, tx.seen[i].frame_tags.size(), expect_counts[k]));
+      k++;
+    end
+    if (k != expect_counts.size())
+      fail($sformatf("close rules: limits %0d bytes, %0d frames: %0d aggregates, expected %0d",
+                     byte_limit, frame_limit, k, expect_counts.size()));
+  endtask
+
+  task automatic test_close_rules();
+    int lengths[$];
+    int marker;
+    int before_flush;
+
+    watchdog_cycles = 140000;
+    configure(2, 2048, 31, 40, 16'h0100);
+    for (int i = 0; i < nodes; i++)
+      program_node(i, node_mac(i), 300, 300);
+
+    // Byte limit, with its clamps
+    lengths.delete();
+    repeat (20) lengths.push_back(rnd.range(64, 600));
+    close_by_limits(1000, 31, lengths, 3);
+    lengths.delete();
+    repeat (5) lengths.push_back(64);
+    close_by_limits(40, 31, lengths, 3);
+    lengths.delete();
+    repeat (9) lengths.push_back(500);
+    close_by_limits(3000, 31, lengths, 4);
+    lengths.delete();
+    repeat (6) lengths.push_back(500);
+    close_by_limits(1016, 31, lengths, 4);
+
+    // Frame limit, with 0 acting as 1
+    lengths.delete();
+    repeat (7) lengths.push_back(rnd.range(64, 70));
+    close_by_limits(2048, 3, lengths, 5);
+    lengths.delete();
+    repeat (4) lengths.push_back(64);
+    close_by_limits(2048, 0, lengths, 5);
+    lengths.delete();
+    repeat (35) lengths.push_back(64);
+    close_by_limits(4095, 31, lengths, 6);
+
+    // Hold timer: bursts well inside it, gaps well beyond it
+    reg_write(REG_AGG_LIMITS, 32'h001F_0800);
+    reg_write(REG_HOLD_TIME, 4);
+    marker = tx.seen.size();
+    for (int b = 0; b < 4; b++) begin
+      repeat (3)
+        send_frame(frame_to(node_mac(7), 64, -1));
+      wait_ingress();
+      wait_cycles(400);
+    end
+    wait_quiet();
+    if (tx.seen.size() - marker != 4)
+      fail($sformatf("close rules: hold time 4 gave %0d aggregates for 4 bursts", tx.seen.size() - marker));
+    for (int i = marker; i < tx.seen.size(); i++) begin
+      agg_record r = tx.seen[i];
+      if (r.frame_tags.size() != 3)
+        fail($sformatf("close rules: hold time 4, aggregate of %0d frames", r.frame_tags.size()));
+      if (r.start < r.first_accepted + 64 - 15)
+        fail($sformatf("close rules: aggregate sent %0d cycles after it opened, hold time is 49 to 64",
+                       r.start - r.first_accepted));
+      if (r.start > r.first_accepted + 64 + 200)
+        fail($sformatf("close rules: aggregate sent %0d cycles after it opened, hold time is 64",
+                       r.start - r.first_accepted));
+    end
+
+    // Hold time 0 closes every frame on its own
+    reg_write(REG_HOLD_TIME, 0);
+    marker = tx.seen.size();
+    repeat (6)
+      send_frame(frame_to(node_mac(8), 64, 5));
+    wait_ingress();
+    wait_quiet();
+    if (tx.seen.size() - marker != 6)
+      fail($sformatf("close rules: hold time 0 gave %0d aggregates for 6 frames", tx.seen.size() - marker));
+
+    // Free pages below 24: 1,518-byte frames over every queue. The hold time of
+    // 6,144 cycles outlasts the ten frames that fill the buffer.
+    reg_write(REG_HOLD_TIME, 16'h0180);
+    marker = tx.seen.size();
+    for (int i = 0; i < 36; i++)
+      send_frame(frame_to(node_mac(i % nodes), 1518, ((i / nodes) % 2) ? 6 : -1));
+    wait_ingress();
+    wait_cycles(600);
+    before_flush = tx.seen.size() - marker;
+    wait_quiet(6500, 20000);
+    $display("close rules: %0d of 36 single-frame aggregates sent before the hold timers ran out", before_flush);
+    if (before_flush < 36 - 12)
+      fail($sformatf("close rules: only %0d aggregates left while the buffer ran low", before_flush));
+    for (int i = marker; i < tx.seen.size(); i++)
+      if (tx.seen[i].frame_tags.size() != 1)
+        fail($sformatf("close rules: 1,518-byte aggregate holds %0d frames", tx.seen[i].frame_tags.size()));
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Split
+  // --------------------------------------------------------------------------
+
+  task automatic test_split();
+    int marker;
+    bit seen_1780;
+    bit seen_1984;
+
+    watchdog_cycles = 160000;
+    allow_tx_drops = 1;
+    configure(9, 2048, 2, 64, 16'h0100);
+    program_node(1, node_mac(1), 480, 120);
+    program_node(2, node_mac(2), 101, 99);
+
+    // The two cases of the design review
+    marker = tx.seen.size();
+    send_frame(frame_to(node_mac(1), 1024, -1));
+    send_frame(frame_to(node_mac(1), 748, -1));
+    send_frame(frame_to(node_mac(2), 1500, -1));
+    send_frame(frame_to(node_mac(2), 476, -1));
+    wait_ingress();
+    wait_quiet();
+    for (int i = marker; i < tx.seen.size(); i++) begin
+      agg_record r = tx.seen[i];
+      if (r.dst == 1 && r.bytes == 1780) begin
+        seen_1780 = 1;
+        if (r.l0 != 1428 || r.fill0 != 0 || r.fill1 != 0)
+          fail($sformatf("split: b0 480 b1 120 A 1780 gave L0 %0d, fill %0d and %0d", r.l0, r.fill0, r.fill1));
+      end
+      if (r.dst == 2 && r.bytes == 1984) begin
+        seen_1984 = 1;
+        if (r.l0 != 1000 || r.fill0 != 1 || r.fill1 != 0)
+          fail($sformatf("split: b0 101 b1 99 A 1984 gave L0 %0d, fill %0d and %0d", r.l0, r.fill0, r.fill1));
+      end
+    end
+    if (!seen_1780 || !seen_1984)
+      fail("split: an aggregate of the design review cases was not seen");
+
+    // Random loadings, every frame length modulo 4
+    reg_write(REG_AGG_LIMITS, 32'h001F_0800);
+    reg_write(REG_HOLD_TIME, 8);
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 3; i < nodes; i++) begin
+        int b0 = rnd.range(4, 600);
+        int b1 = rnd.range(4, 600);
+        if (rnd.chance(15))
+          b0 = rnd.range(1, 1023);
+        if (rnd.chance(15))
+          b1 = rnd.range(1, 1023);
+        if (round == 2 && i == 3) begin
+          b0 = 1;
+          b1 = 1023;
+        end
+        program_node(i, node_mac(i), b0, b1);
+      end
+      repeat (40) begin
+        int p = random_priority();
+        send_frame(frame_to(node_mac(rnd.range(3, nodes - 1)), rnd.chance(30) ? rnd.range(64, 71) :
+                            random_length(p >= 0), p));
+        wait_ingress(2);
+      end
+      wait_ingress();
+      wait_quiet();
+    end
+
+    // One loading at 0, both at 0, and both set to 0 under queued frames
+    program_node(5, node_mac(5), 0, 300);
+    program_node(6, node_mac(6), 300, 0);
+    program_node(7, node_mac(7), 0, 0);
+    program_node(8, node_mac(8), 200, 200);
+    marker = tx.seen.size();
+    for (int i = 0; i < 6; i++)
+      send_frame(frame_to(node_mac(5 + i % 3), rnd.range(64, 900), random_priority()));
+    wait_ingress();
+    wait_quiet();
+    // Hold time of 1,024 cycles, so that the loading changes while the aggregate is open
+    reg_write(REG_HOLD_TIME, 64);
+    send_frame(frame_to(node_mac(8), 300, -1));
+    send_frame(frame_to(node_mac(8), 301, -1));
+    wait_ingress();
+    set_loading(8, 0, 0);
+    wait_quiet(1200);
+    begin
+      int singles [3] = '{0, 0, 0};
+      for (int i = marker; i < tx.seen.size(); i++) begin
+        agg_record r = tx.seen[i];
+        if (r.dst == 5 && r.single_channel == 1) singles[0]++;
+        if (r.dst == 6 && r.single_channel == 0) singles[1]++;
+        if (r.dst == 8 && r.single_channel == 0) singles[2]++;
+      end
+      if (singles[0] == 0 || singles[1] == 0 || singles[2] == 0)
+        fail($sformatf("split: single fragments seen %0d, %0d, %0d for b0 0, b1 0 and both 0",
+                       singles[0], singles[1], singles[2]));
+    end
+    if (tx.no_loading == 0)
+      fail("split: no frame was dropped for a zero loading");
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Reorder, loss, duplicates and timeout
+  // --------------------------------------------------------------------------
+
+  task automatic test_reorder();
+    peer_node a = new(2, 700, 200, 150);
+    peer_node b = new(5, 4090, 100, 100);
+    peer_node c = new(9, 33, 0, 300);
+    peer_node peers [3];
+    int timeouts_before;
+
+    watchdog_cycles = 150000;
+    configure(4, 2048, 31, 16'h0040, 16'h0400);
+    peers = '{a, b, c};
+
+    // Channel skew
+    for (int i = 0; i < 15; i++) begin
+      peer_node p = peers[i % 3];
+      wait_plan(1);
+      peer_send(p, peer_aggregate(2, p.src), rnd.range(0, 1), rnd.range(0, 200));
+    end
+    wait_quiet();
+
+    // Swapped order on one channel
+    for (int i = 0; i < 3; i++) begin
+      fragment f0a;
+      fragment f1a;
+      fragment f0b;
+      fragment f1b;
+      aggregate x = peer_aggregate(0, a.src);
+      aggregate y = peer_aggregate(2, a.src);
+      a.send(x, regs.node_id[3:0], 0, f0a, f1a);
+      a.send(y, regs.node_id[3:0], 1, f0b, f1b);
+      if (i == 1) begin
+        rx_plan[0].push_back(f0b);
+        rx_plan[0].push_back(f0a);
+        rx_plan[1].push_back(f1a);
+        rx_plan[1].push_back(f1b);
+      end else begin
+        rx_plan[0].push_back(f0a);
+        rx_plan[0].push_back(f0b);
+        rx_plan[1].push_back(f1b);
+        rx_plan[1].push_back(f1a);
+      end
+      wait_quiet();
+    end
+
+    // Duplicates, of a held fragment and of a released one
+    for (int i = 0; i < 3; i++) begin
+      fragment f0;
+      fragment f1;
+      fragment copy;
+      b.send(peer_aggregate(2, b.src), regs.node_id[3:0], 0, f0, f1);
+      copy = new;
+      copy.words = f0.words;
+      copy.src = f0.src;
+      copy.seq = f0.seq;
+      copy.force_send = 1;
+      rx_plan[0].push_back(f0);
+      rx_plan[0].push_back(copy);
+      f1.not_before = cycle + 200;
+      rx_plan[1].push_back(f1);
+      wait_quiet();
+      copy = new;
+      copy.words = f1.words;
+      copy.src = f1.src;
+      copy.seq = f1.seq;
+      copy.force_send = 1;
+      rx_plan[1].push_back(copy);
+      wait_quiet();
+    end
+
+    // Loss of one fragment, then of both, each skipped after a timeout of 768 cycles
+    reg_write(REG_REORDER_TIME, 48);
+    timeouts_before = rx.timeouts;
+    begin
+      fragment f0;
+      fragment f1;
+      a.send(peer_aggregate(2, a.src), regs.node_id[3:0], 1, f0, f1);
+      rx_plan[0].push_back(f0);
+      peer_send(a, peer_aggregate(2, a.src), 0);
+      peer_send(a, peer_aggregate(2, a.src), 1);
+      wait_quiet(200, 20000);
+      if (rx.timeouts != timeouts_before + 1)
+        fail("reorder: the model did not skip the incomplete aggregate");
+      wait_cycles(settle_cycles);
+      f1.force_send = 1;
+      rx_plan[1].push_back(f1);
+      wait_quiet();
+    end
+    begin
+      fragment f0;
+      fragment f1;
+      b.send(peer_aggregate(2, b.src), regs.node_id[3:0], 0, f0, f1);
+      peer_send(b, peer_aggregate(2, b.src), 0);
+      wait_quiet(200, 20000);
+      wait_cycles(settle_cycles);
+      f0.force_send = 1;
+      rx_plan[0].push_back(f0);
+      wait_quiet();
+    end
+    if (rx.timeouts != timeouts_before + 2)
+      fail($sformatf("reorder: %0d timeouts in the model, expected 2", rx.timeouts - timeouts_before));
+
+    // Out of window without the restart flag: rejected while the window holds a
+    // fragment, and a re-base while it holds nothing
+    begin
+      fragment f0;
+      fragment f1;
+      fragment far0;
+      fragment far1;
+      int saved = a.seq;
+      a.send(peer_aggregate(0, a.src), regs.node_id[3:0], 0, f0, f1);
+      a.seq = (a.seq + 100) % 4096;
+      a.send(peer_aggregate(0, a.src), regs.node_id[3:0], 0, far0, far1);
+      a.seq = (saved + 1) % 4096;
+      rx_plan[0].push_back(f0);
+      far0.force_send = 1;
+      rx_plan[0].push_back(far0);
+      f1.not_before = cycle + 300;
+      rx_plan[1].push_back(f1);
+      wait_quiet();
+      saved = c.seq;
+      c.seq = (c.seq + 100) % 4096;
+      c.send(peer_aggregate(2, c.src), regs.node_id[3:0], 0, f0, f1);
+      f1.force_send = 1;
+      rx_plan[1].push_back(f1);
+      wait_quiet();
+      peer_send(c, peer_aggregate(2, c.src), 1);
+    end
+
+    // A fresh source takes its first sequence number as the base
+    begin
+      peer_node d = new(10, 2222, 300, 300);
+      for (int i = 0; i < 3; i++)
+        peer_send(d, peer_aggregate(2, d.src), 0, rnd.range(0, 100));
+    end
+    wait_quiet();
+    if (rx.rejected < 8)
+      fail($sformatf("reorder: only %0d fragments rejected by the model", rx.rejected));
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Peer restart, core reset in mid-traffic, table write
+  // --------------------------------------------------------------------------
+
+  bit tx_traffic_on;
+
+  task automatic transmit_traffic(int nodes[$], int valid_percent);
+    eth_in.valid_percent = valid_percent;
+    while (tx_traffic_on) begin
+      if (eth_in.queue.size() < 2)
+        send_frame(random_frame(node_mac(nodes[rnd.range(0, nodes.size() - 1)])));
+      @(posedge clk);
+    end
+  endtask
+
+  bit rx_traffic_on;
+
+  task automatic receive_traffic(peer_node peers[$]);
+    int k = 0;
+    while (rx_traffic_on) begin
+      if (rx_plan[0].size() < 2 && rx_plan[1].size() < 2) begin
+        peer_send(peers[k % peers.size()], peer_aggregate(2, peers[k % peers.size()].src),
+                  rnd.range(0, 1), rnd.range(0, 30));
+        k++;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic test_restart();
+    peer_node p = new(7, 1500, 200, 200);
+    peer_node q = new(11, 1800, 150, 250);
+    peer_node peers[$];
+    int nodes[$] = '{1, 2};
+    int marker;
+    bit taken [2];
+
+    watchdog_cycles = 150000;
+    peers.push_back(q);
+    configure(6, 2048, 31, 4, 16'h0100);
+    program_node(1, node_mac(1), 250, 250);
+    program_node(2, node_mac(2), 100, 140);
+
+    // Peer restart: an incomplete aggregate in the window, then sequence 0 with the flag
+    for (int i = 0; i < 4; i++)
+      peer_send(p, peer_aggregate(2, p.src), 0);
+    wait_quiet();
+    begin
+      fragment f0;
+      fragment f1;
+      p.send(peer_aggregate(2, p.src), regs.node_id[3:0], 0, f0, f1);
+      rx_plan[0].push_back(f0);
+      wait_plan(0);
+      wait_cycles(100);
+      p.restart();
+      for (int i = 0; i < 10; i++) begin
+        peer_send(p, peer_aggregate(2, p.src), rnd.range(0, 1));
+        if (i == 0) begin
+          rx_plan[0][rx_plan[0].size() - 1].force_send = 1;
+          rx_plan[1][rx_plan[1].size() - 1].force_send = 1;
+        end
+      end
+      wait_quiet();
+      if (rx.timeouts != 0)
+        fail("restart: the model timed out an aggregate that the restart discarded");
+
+      // The old half now finds the window empty and re-bases it, then times out
+      f1.force_send = 1;
+      rx_plan[1].push_back(f1);
+      wait_quiet(200, 20000);
+
+      // A second copy of a released restart fragment is late, flag or not
+      begin
+        fragment copy;
+        fragment g0;
+        fragment g1;
+        p.restart();
+        p.send(peer_aggregate(0, p.src), regs.node_id[3:0], 0, g0, g1);
+        g0.force_send = 1;
+        g1.force_send = 1;
+        rx_plan[0].push_back(g0);
+        rx_plan[1].push_back(g1);
+        wait_quiet();
+        copy = new;
+        copy.words = g0.words;
+        copy.src = g0.src;
+        copy.seq = g0.seq;
+        copy.force_send = 1;
+        rx_plan[0].push_back(copy);
+        wait_quiet();
+      end
+    end
+
+    // Core reset in mid-traffic, both directions
+    tx_traffic_on = 1;
+    rx_traffic_on = 1;
+    fork
+      transmit_traffic(nodes, 100);
+      receive_traffic(peers);
+      begin
+        wait_cycles(3000 + rnd.range(0, 500));
+        tx_traffic_on = 0;
+        core_reset(20);
+        eth_in.flush();
+        send_frame(frame_to(node_mac(1), 64, -1));
+        // Offered in the first cycle after the reset, taken by the second
+        wait_core_out_of_reset();
+        if (s_axis_tvalid !== 1'b1 || bb0_rx_valid !== 1'b1)
+          fail("restart: the bench offered nothing in the first cycle after the core reset");
+        taken[0] = s_axis_tready === 1'b1;
+        taken[1] = bb0_rx_ready === 1'b1;
+        @(posedge clk);
+        if (!taken[0] && s_axis_tready !== 1'b1)
+          fail("restart: s_axis did not take the beat offered in the first cycle after the core reset");
+        if (!taken[1] && bb0_rx_ready !== 1'b1)
+          fail("restart: bb0_rx did not take the word offered in the first cycle after the core reset");
+        wait_ingress();
+        configure(6, 2048, 31, 4, 16'h0100);
+        program_node(1, node_mac(1), 250, 250);
+        program_node(2, node_mac(2), 100, 140);
+        marker = tx.seen.size();
+        tx_traffic_on = 1;
+        fork
+          transmit_traffic(nodes, 100);
+        join_none
+        wait_cycles(12000);
+        tx_traffic_on = 0;
+        rx_traffic_on = 0;
+      end
+    join
+    wait_quiet();
+    reg_write(REG_HOLD_TIME, 0);
+    wait_quiet();
+    begin
+      int to_node1 = 0;
+      for (int i = marker; i < tx.seen.size(); i++)
+        if (tx.seen[i].dst == 1)
+          to_node1++;
+      if (to_node1 < 9)
+        fail($sformatf("restart: only %0d aggregates to node 1 after the core reset", to_node1));
+    end
+
+    // A table write restarts that node's sequence
+    reg_write(REG_HOLD_TIME, 4);
+    reg_write(REG_NODE_BASE + 4 * 2, node_mac(2) & 48'hFFFF_FFFF);
+    marker = tx.seen.size();
+    send_frame(frame_to(node_mac(2), 100, -1));
+    wait_ingress();
+    wait_quiet();
+    if (tx.seen.size() == marker || tx.seen[marker].seq != 0 || !tx.seen[marker].restart)
+      fail("restart: the first aggregate after a table write is not sequence 0 with the restart flag");
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Frame check sequence
+  // --------------------------------------------------------------------------
+
+  // Aggregate of a short frame, the frame under test and another short frame
+  function automatic aggregate framed(eth_frame target, int src);
+    aggregate agg = new;
+    eth_frame head = frame_to(node_mac(src), rnd.range(64, 90), -1);
+    eth_frame tail = frame_to(node_mac(src), rnd.range(64, 90), -1);
+    agg.add(head);
+    agg.add(target);
+    agg.add(tail);
+    return agg;
+  endfunction
+
+  function automatic void queue_cut(peer_node p, aggregate agg, int o);
+    fragment f0;
+    fragment f1;
+    p.send_cut(agg, regs.node_id[3:0], 0, o, rnd.range(0, 2), rnd.range(0, 2), f0, f1);
+    rx_plan[0].push_back(f0);
+    rx_plan[1].push_back(f1);
+  endfunction
+
+  task automatic test_fcs();
+    peer_node p = new(8, 2000, 200, 200);
+    int short_lengths [8] = '{64, 65, 66, 67, 101, 102, 103, 104};
+    int long_lengths  [8] = '{1515, 1516, 1517, 1518, 1519, 1520, 1521, 1522};
+    int bad_expected;
+
+    watchdog_cycles = 200000;
+    configure(3, 2048, 31, 4, 16'hFFFF);
+
+    // Good frames cut at every word
+    foreach (short_lengths[i]) begin
+      int n = short_lengths[i];
+      for (int o = 0; o <= words_of(n); o++) begin
+        aggregate agg = framed(frame_to(node_mac(1), n, (i % 2) ? 5 : -1), p.src);
+        queue_cut(p, agg, agg.sub_position[1] + o);
+        wait_plan(2);
+      end
+    end
+    foreach (long_lengths[i]) begin
+      int n = long_lengths[i];
+      int cuts[$] = '{0, 1, 2, words_of(n) - 1, words_of(n), rnd.range(3, words_of(n) - 2)};
+      foreach (cuts[k]) begin
+        aggregate agg = framed(frame_to(node_mac(1), n, n > 1518 ? 6 : -1), p.src);
+        queue_cut(p, agg, agg.sub_position[1] + cuts[k]);
+        wait_plan(2);
+      end
+    end
+    wait_quiet(200, 100000);
+    if (rx.bad_fcs != 0)
+      fail("fcs: the model dropped a good frame");
+
+    // Corrupted bytes in a whole frame, in the head and in the tail of a cut frame
+    bad_expected = 0;
+    for (int i = 0; i < 12; i++) begin
+      int n = rnd.range(64, 400);
+      eth_frame target = frame_to(node_mac(1), n, -1);
+      aggregate agg;
+      int o;
+      int at;
+      case (i % 3)
+        0: at = rnd.range(0, n - 1);
+        1: at = rnd.range(0, 4 * (words_of(n) / 2) - 1);
+        default: at = rnd.range(4 * (words_of(n) / 2), n - 1);
+      endcase
+      target.data[at] ^= 8'h01 << rnd.range(0, 7);
+      agg = framed(target, p.src);
+      o = (i % 3 == 0) ? agg.sub_position[2] : agg.sub_position[1] + 1 + words_of(n) / 2;
+      queue_cut(p, agg, o);
+      bad_expected++;
+      wait_plan(2);
+    end
+    wait_quiet();
+    expect_equal(rx.bad_fcs, bad_expected, "fcs: frames the model dropped");
+
+    // Malformed sub-headers end the aggregate
+    for (int i = 0; i < 3; i++) begin
+      aggregate agg = new;
+      int junk;
+      agg.add(frame_to(node_mac(1), 80, -1));
+      agg.sub_position.push_back(agg.words.size());
+      case (i)
+        0: begin agg.words.push_back(40); junk = 12; end
+        1: begin agg.words.push_back(1600); junk = 20; end
+        default: begin agg.words.push_back(400); junk = 30; end
+      endcase
+      repeat (junk)
+        agg.words.push_back(rnd.next());
+      queue_cut(p, agg, agg.sub_position[1] - 3);
+      wait_plan(2);
+    end
+    wait_quiet();
+    expect_equal(rx.bad_fcs, bad_expected + 3, "fcs: bad frames and malformed ends in the model");
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Register ring
+  // --------------------------------------------------------------------------
+
+  // Sends frames back to back and checks each answer against the model in order
+  task automatic ring_burst(ring_txn frames[$]);
+    foreach (frames[i])
+      ring.queue.push_back(frames[i]);
+    foreach (frames[i]) begin
+      ring_txn t = frames[i];
+      int address = {t.sent[3], t.sent[2]};
+      bit [31:0] data = {t.sent[7], t.sent[6], t.sent[5], t.sent[4]};
+      while (!t.done && !t.lost)
+        @(posedge ring_clk);
+      if (t.lost) begin
+        fail($sformatf("ring frame to 0x%04h lost", address));
+        continue;
+      end
+      // Bytes of frames for other nodes are checked by the ring master
+      if (!t.selected())
+        continue;
+      expect_equal(t.status(), expected_status(address),
+                   $sformatf("ring: status of %s 0x%04h", t.is_read() ? "read" : "write", address));
+      if (t.status() != RING_STATUS_OK)
+        continue;
+      if (t.is_read()) begin
+        case (regs.kind(address))
+          REG_COUNTER:     expect_equal(t.read_data(), 32'(model_count(address - REG_COUNT_BASE) - count_base[address - REG_COUNT_BASE]),
+                                        $sformatf("ring: counter 0x%04h", address));
+          REG_STATUS_WORD: expect_equal(t.read_data(), STATUS_IDLE, "ring: STATUS");
+          default:         expect_equal(t.read_data(), regs.value(address), $sformatf("ring: register 0x%04h", address));
+        endcase
+      end else
+        model_write(address, data);
+    end
+  endtask
+
+  task automatic test_ring();
+    ring_txn frames[$];
+    int addresses[$];
+    int unmapped[$] = '{16'h0006, 16'h003F, 16'h0080, 16'h00C3, 16'h00FF, 16'h010C, 16'h0200, 16'h8041, 16'hFFFF};
+    bit [31:0] value;
+
+    watchdog_cycles = 150000;
+
+    // Reset values
+    addresses = '{REG_ID, REG_NODE_ID, REG_AGG_LIMITS, REG_HOLD_TIME, REG_REORDER_TIME, REG_STATUS};
+    for (int a = 0; a < 4 * nodes; a++)
+      addresses.push_back(REG_NODE_BASE + a);
+    for (int k = 0; k < COUNTERS; k++)
+      addresses.push_back(REG_COUNT_BASE + k);
+    foreach (addresses[i])
+      frames.push_back(ring_frame(0, 0, addresses[i], rnd.next()));
+    ring_burst(frames);
+
+    // Every writable register with all ones, then a random value, read back
+    frames.delete();
+    foreach (addresses[i]) begin
+      if (regs.kind(addresses[i]) == REG_COUNTER)
+        continue;
+      frames.push_back(ring_frame(0, 1, addresses[i], 32'hFFFF_FFFF));
+      frames.push_back(ring_frame(0, 0, addresses[i], 0));
+      frames.push_back(ring_frame(0, 1, addresses[i], rnd.next()));
+      frames.push_back(ring_frame(0, 0, addresses[i], 0));
+    end
+    ring_burst(frames);
+
+    // Unmapped addresses, reads and writes, then entry 0 is unchanged
+    frames.delete();
+    foreach (unmapped[i]) begin
+      frames.push_back(ring_frame(0, 0, unmapped[i], 0));
+      frames.push_back(ring_frame(0, 1, unmapped[i], rnd.next()));
+    end
+    for (int a = 0; a < 4; a++)
+      frames.push_back(ring_frame(0, 0, REG_NODE_BASE + a, 0));
+    frames.push_back(ring_frame(0, 0, REG_ID, 0));
+    ring_burst(frames);
+
+    // Frames for other nodes pass with hop - 1 and are not executed
+    frames.delete();
+    foreach (addresses[i]) begin
+      if (i % 7 != 0)
+        continue;
+      frames.push_back(ring_frame(1 + rnd.range(0, 254), 1, REG_NODE_ID, 32'h0000_0003));
+      frames.push_back(ring_frame(1 + rnd.range(0, 254), 0, addresses[i], rnd.next()));
+    end
+    frames.push_back(ring_frame(0, 0, REG_NODE_ID, 0));
+    ring_burst(frames);
+
+    // Frames that end early pass as they came and are not executed
+    for (int n = 1; n < RING_FRAME_BYTES; n++) begin
+      ring_txn t = ring_frame(0, 1, REG_HOLD_TIME, 32'h0000_0123);
+      while (t.sent.size() > n)
+        void'(t.sent.pop_back());
+      t.gap_before = 2;
+      ring.transact(t);
+      if (t.lost)
+        fail("ring: short frame lost");
+    end
+    reg_expect(REG_HOLD_TIME, regs.hold_time);
+
+    // Bytes beyond the ninth pass unchanged, and the first nine are executed
+    begin
+      ring_txn t = ring_frame(0, 1, REG_NODE_ID, 32'h0000_0009);
+      t.sent.push_back(8'hA5);
+      t.sent.push_back(8'h5A);
+      t.sent.push_back(8'h3C);
+      frames.delete();
+      frames.push_back(t);
+      frames.push_back(ring_frame(0, 0, REG_NODE_ID, 0));
+      ring_burst(frames);
+    end
+
+    // Counters count, read without clearing, and clear on a write
+    program_node(0, node_mac(0), 0, 0);
+    send_frame(frame_to(node_mac(3), 64, -1));
+    send_frame(frame_to(node_mac(3), 65, -1));
+    send_frame(frame_to(node_mac(0), 66, -1));
+    send_frame(frame_to(node_mac(3), 40, -1));
+    wait_ingress();
+    wait_cycles(50);
+    for (int k = 0; k < COUNTERS; k++)
+      reg_expect(REG_COUNT_BASE + k, 32'(model_count(k) - count_base[k]));
+    for (int k = 0; k < COUNTERS; k++)
+      reg_expect(REG_COUNT_BASE + k, 32'(model_count(k) - count_base[k]));
+    reg_write(REG_COUNT_BASE + COUNT_TX_NO_MATCH, 32'hFFFF_FFFF);
+    reg_expect(REG_COUNT_BASE + COUNT_TX_NO_MATCH, 0);
+
+    // Accesses while the core is in reset end with the error status
+    @(posedge clk);
+    #2;
+    rst_n = 1'b0;
+    wait_ring(2);
+    frames.delete();
+    frames.push_back(ring_frame(0, 0, REG_ID, 0));
+    frames.push_back(ring_frame(0, 1, REG_NODE_ID, 32'h0000_0005));
+    frames.push_back(ring_frame(0, 0, REG_COUNT_BASE, 0));
+    frames.push_back(ring_frame(0, 1, REG_NODE_BASE + 1, 32'h8000_1234));
+    foreach (frames[i])
+      ring.queue.push_back(frames[i]);
+    foreach (frames[i]) begin
+      while (!frames[i].done && !frames[i].lost)
+        @(posedge ring_clk);
+      if (frames[i].lost)
+        fail("ring: frame lost during the core reset");
+      else
+        expect_equal(frames[i].status(), RING_STATUS_ERROR, "ring: status during the core reset");
+    end
+    #2;
+    rst_n = 1'b1;
+    wait_core_out_of_reset();
+    reg_expect(REG_NODE_ID, 0);
+    reg_expect(REG_NODE_BASE + 1, 0);
+    reg_expect(REG_ID, ID_VALUE);
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Each reset alone, in mid-traffic and in mid-access
+  // --------------------------------------------------------------------------
+
+  task automatic test_resets();
+    peer_node p = new(3, 3000, 180, 220);
+    peer_node peers[$];
+    int nodes[$] = '{1, 2};
+    ring_txn t;
+
+    watchdog_cycles = 200000;
+    peers.push_back(p);
+    configure(2, 2048, 31, 4, 16'h0100);
+    program_node(1, node_mac(1), 250, 250);
+    program_node(2, node_mac(2), 90, 300);
+
+    // A cleared counter is not cleared again by a replay after a ring reset
+    reg_write(REG_COUNT_BASE + COUNT_TX_FRAMES, 0);
+    repeat (10)
+      send_frame(frame_to(node_mac(1), 64, -1));
+    wait_ingress();
+    wait_quiet();
+    ring_reset(3);
+    t = ring_frame(0, 0, REG_COUNT_BASE + COUNT_TX_FRAMES, 0);
+    ring.queue.push_back(t);
+    while (!t.done && !t.lost)
+      @(posedge ring_clk);
+    if (t.start != ring.reset_end)
+      fail($sformatf("resets: access started in ring cycle %0d, the ring reset ended before cycle %0d",
+                     t.start, ring.reset_end));
+    if (t.lost)
+      fail("resets: the access in the first ring cycle after the ring reset was lost");
+    else begin
+      expect_equal(t.status(), RING_STATUS_OK, "resets: status of the first access after a ring reset");
+      expect_equal(t.read_data(), 10, "resets: TX_FRAMES after a ring reset alone");
+    end
+
+    tx_traffic_on = 1;
+    rx_traffic_on = 1;
+    fork
+      transmit_traffic(nodes, 70);
+      receive_traffic(peers);
+      begin
+        // Ring reset before the ninth byte: the write is not executed
+        wait_cycles(1500);
+        t = ring_frame(0, 1, REG_HOLD_TIME, 32'h0000_0007);
+        ring.queue.push_back(t);
+        while (!(ring.sending == t && ring.send_pos >= 5))
+          @(posedge ring_clk);
+        ring_reset(3);
+        t = ring_frame(0, 0, REG_HOLD_TIME, 0);
+        ring.queue.push_back(t);
+        while (!t.done && !t.lost)
+          @(posedge ring_clk);
+        if (t.lost)
+          fail("resets: first access after the ring reset lost");
+        else
+          expect_equal(t.read_data(), regs.hold_time, "resets: HOLD_TIME after a write cut by a ring reset");
+
+        // Ring reset after the ninth byte: the write completes in the core
+        t = ring_frame(0, 1, REG_HOLD_TIME, 32'h0000_0005);
+        ring.queue.push_back(t);
+        while (!(ring.sending == null && ring.queue.size() == 0 && t.start > 0))
+          @(posedge ring_clk);
+        wait_ring(4);
+        ring_reset(2);
+        regs.write(REG_HOLD_TIME, 5);
+        reg_expect(REG_HOLD_TIME, 5);
+        reg_expect(REG_AGG_LIMITS, regs.agg_limits);
+
+        // Ring reset alone in mid-traffic, no access
+        wait_cycles(800);
+        ring_reset(5);
+        reg_expect(REG_NODE_ID, 2);
+
+        // Core reset alone in mid-access and mid-traffic
+        wait_cycles(1000);
+        tx_traffic_on = 0;
+        wait_ingress();
+        t = ring_frame(0, 0, REG_AGG_LIMITS, 0);
+        ring.queue.push_back(t);
+        while (!(ring.sending == t && ring.send_pos >= 3))
+          @(posedge ring_clk);
+        core_reset(100);
+        while (!t.done && !t.lost)
+          @(posedge ring_clk);
+        if (t.lost)
+          fail("resets: ring frame lost during a core reset");
+        else
+          expect_equal(t.status(), RING_STATUS_ERROR, "resets: status of an access during the core reset");
+        wait_core_out_of_reset();
+        @(negedge ring_clk);
+        begin
+          ring_txn reads[$];
+          reads.push_back(ring_frame(0, 0, REG_ID, 0));
+          reads.push_back(ring_frame(0, 0, REG_AGG_LIMITS, 0));
+          reads.push_back(ring_frame(0, 0, REG_HOLD_TIME, 0));
+          reads.push_back(ring_frame(0, 0, REG_REORDER_TIME, 0));
+          reads.push_back(ring_frame(0, 0, REG_NODE_ID, 0));
+          reads.push_back(ring_frame(0, 0, REG_ID, 0));
+          ring_burst(reads);
+        end
+        configure(2, 2048, 31, 4, 16'h0100);
+        program_node(1, node_mac(1), 250, 250);
+        program_node(2, node_mac(2), 90, 300);
+        tx_traffic_on = 1;
+        fork
+          transmit_traffic(nodes, 70);
+        join_none
+        wait_cycles(3000);
+        tx_traffic_on = 0;
+        rx_traffic_on = 0;
+      end
+    join
+    wait_quiet();
+    reg_write(REG_HOLD_TIME, 0);
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Backpressure on every port
+  // --------------------------------------------------------------------------
+
+  task automatic test_backpressure();
+    peer_node peers[$];
+    int nodes[$] = '{1, 2, 3, 4};
+
+    watchdog_cycles = 160000;
+    allow_tx_drops = 1;
+    tx.check_start_together = 0;
+    configure(5, 2048, 31, 3, 16'hFFFF);
+    for (int i = 1; i <= 4; i++)
+      program_node(i, node_mac(i), rnd.range(40, 700), rnd.range(40, 700));
+    for (int i = 0; i < 3; i++) begin
+      int ids [3] = '{2, 6, 10};
+      int b0s [3] = '{200, 120, 0};
+      int b1s [3] = '{200, 380, 200};
+      peer_node n = new(ids[i], rnd.range(0, 4095), b0s[i], b1s[i]);
+      peers.push_back(n);
+    end
+    eth_in.rnd = rnd;
+    peer0.rnd = rnd;
+    peer1.rnd = rnd;
+    eth_out.rnd = rnd;
+    tx0_sink.rnd = rnd;
+    tx1_sink.rnd = rnd;
+
+    tx_traffic_on = 1;
+    rx_traffic_on = 1;
+    fork
+      transmit_traffic(nodes, 70);
+      receive_traffic(peers);
+      for (int phase = 0; phase < 6; phase++) begin
+        eth_in.valid_percent    = rnd.range(30, 95);
+        peer0.valid_percent     = rnd.range(30, 95);
+        peer1.valid_percent     = rnd.range(30, 95);
+        eth_out.ready_percent   = rnd.range(20, 95);
+        tx0_sink.ready_percent  = rnd.range(20, 95);
+        tx1_sink.ready_percent  = rnd.range(20, 95);
+        wait_cycles(3000);
+        if (phase == 5) begin
+          tx_traffic_on = 0;
+          rx_traffic_on = 0;
+        end
+      end
+    join
+    wait_quiet(200, 60000);
+    reg_write(REG_HOLD_TIME, 0);
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Loopback, end to end
+  // --------------------------------------------------------------------------
+
+  task automatic test_loopback();
+    bit [47:0] own = node_mac(5);
+    int accepted;
+
+    watchdog_cycles = 150000;
+    loopback = 1;
+    allow_tx_drops = 1;
+    tx.check_start_together = 0;
+    eth_out.rnd = rnd;
+    configure(5, 2048, 31, 2, 16'h0100);
+    program_node(5, own, 230, 170);
+    for (int i = 0; i < 120; i++) begin
+      int p = random_priority();
+      int n = (i < 32) ? 64 + i : random_length(p >= 0);
+      eth_out.ready_percent = (i < 60) ? 100 : 70;
+      send_frame(frame_to(rnd.chance(5) ? node_mac(9) : own, n, p));
+      wait_ingress(2);
+    end
+    wait_ingress();
+    wait_quiet();
+    reg_write(REG_HOLD_TIME, 0);
+    wait_quiet();
+    final_checks();
+    accepted = tx.candidates - tx.skipped;
+    if (frames_out != accepted)
+      fail($sformatf("loopback: %0d frames accepted on s_axis, %0d returned on m_axis", accepted, frames_out));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Cases from the bonded-link ordering models
+  // --------------------------------------------------------------------------
+
+  function automatic fragment forced(fragment f, int delay = 0);
+    f.force_send = 1;
+    f.not_before = cycle + delay;
+    return f;
+  endfunction
+
+  function automatic fragment copy_of(fragment f);
+    fragment c = new;
+    c.words = f.words;
+    c.src = f.src;
+    c.seq = f.seq;
+    c.channel = f.channel;
+    c.force_send = 1;
+    return c;
+  endfunction
+
+  function automatic aggregate small_aggregate(int src, int length = 0);
+    aggregate agg = new;
+    eth_frame f = frame_to(node_mac(src), length > 0 ? length : rnd.range(64, 100), -1);
+    agg.add(f);
+    return agg;
+  endfunction
+
+  task automatic test_protocol();
+    fragment f0;
+    fragment f1;
+    int count_before;
+    int bad_before;
+    bit [31:0] value;
+
+    watchdog_cycles = 150000;
+    configure(13 % nodes, 2048, 31, 4, 4);
+
+    // T1: copies of a released restart fragment are late
+    begin
+      peer_node s = new(1, 0, 200, 0);
+      s.restart();
+      count_before = rx.rejected;
+      s.send(small_aggregate(1), regs.node_id[3:0], 0, f0, f1);
+      rx_plan[0].push_back(forced(f0));
+      rx_plan[0].push_back(copy_of(f0));
+      f1 = copy_of(f0);
+      f1.not_before = cycle + 50;
+      rx_plan[1].push_back(f1);
+      wait_quiet();
+      expect_equal(rx.rejected - count_before, 2, "T1: copies rejected in the model");
+    end
+
+    // T2: the late half of a skipped aggregate does not re-base, restart or not
+    begin
+      peer_node s = new(2, 0, 150, 150);
+      fragment late;
+      s.restart();
+      count_before = rx.timeouts;
+      s.send(small_aggregate(2), regs.node_id[3:0], 0, f0, late);
+      rx_plan[0].push_back(forced(f0));
+      for (int i = 1; i < 4; i++) begin
+        s.send(small_aggregate(2), regs.node_id[3:0], 0, f0, f1);
+        rx_plan[0].push_back(forced(f0));
+        rx_plan[1].push_back(forced(f1));
+      end
+      wait_quiet();
+      wait_cycles(settle_cycles);
+      rx_plan[1].push_back(forced(late));
+      wait_quiet();
+      expect_equal(rx.timeouts - count_before, 1, "T2: timeouts in the model");
+    end
+
+    // T3: an empty window follows the sender after a timeout
+    begin
+      peer_node s = new(3, 5, 150, 150);
+      count_before = rx.rejected;
+      s.send(small_aggregate(3), regs.node_id[3:0], 0, f0, f1);
+      rx_plan[0].push_back(forced(f0));
+      wait_quiet();
+      wait_cycles(settle_cycles);
+      s.seq = 20;
+      for (int i = 0; i < 2; i++) begin
+        s.send(small_aggregate(3), regs.node_id[3:0], 0, f0, f1);
+        rx_plan[0].push_back(forced(f0));
+        rx_plan[1].push_back(forced(f1));
+      end
+      wait_quiet();
+      expect_equal(rx.rejected - count_before, 0, "T3: rejections in the model");
+    end
+
+    // T5: a restart fragment waits until a half-received fragment is discarded
+    begin
+      peer_node s = new(4, 10, 200, 200);
+      peer_node r = new(4, 0, 200, 200);
+      fragment long0;
+      fragment restart1;
+      fragment restart0;
+      longint long_done = -1;
+      longint restart_check = -1;
+      s.send(small_aggregate(4), regs.node_id[3:0], 0, f0, f1);
+      rx_plan[0].push_back(forced(f0));
+      s.seq = 12;
+      s.send(small_aggregate(4, 1518), regs.node_id[3:0], 0, long0, f1);
+      rx_plan[0].push_back(forced(long0));
+      r.seq = 2000;
+      r.restart_on = 1;
+      r.send(small_aggregate(4), regs.node_id[3:0], 0, restart0, restart1);
+      restart1.words[0][21] = 1'b1;
+      restart0.words[0][21] = 1'b1;
+      rx_plan[1].push_back(forced(restart1, 60));
+      rx_plan[0].push_back(forced(restart0));
+      wait_quiet();
+      foreach (bb0_rx_mon.packets[i])
+        if (bb0_rx_mon.packets[i].words[0][15:0] == {4'd4, 12'd12})
+          long_done = bb0_rx_mon.packets[i].done;
+      foreach (bb1_rx_mon.packets[i])
+        if (bb1_rx_mon.packets[i].words[0][15:0] == {4'd4, 12'd2000})
+          restart_check = bb1_rx_mon.packets[i].done;
+      // The lane may buffer two words, but the fragment cannot finish before the check
+      if (long_done < 0 || restart_check < 0)
+        fail("T5: fragments not seen");
+      else if (restart_check < long_done)
+        fail($sformatf("T5: restart fragment ended at cycle %0d, before the held fragment ended at %0d",
+                       restart_check, long_done));
+    end
+
+    // T6: nine single fragments while m_axis is held
+    begin
+      peer_node s = new(5, 50, 200, 0);
+      count_before = rx.rejected;
+      eth_out.ready_percent = 0;
+      for (int i = 0; i < 9; i++) begin
+        s.send(small_aggregate(5), regs.node_id[3:0], 0, f0, f1);
+        rx_plan[0].push_back(forced(f0));
+      end
+      wait_cycles(3000);
+      eth_out.ready_percent = 100;
+      wait_quiet();
+      expect_equal(rx.rejected - count_before, 0, "T6: rejections in the model");
+    end
+
+    // T7: two sources whose headers meet on both channels in one cycle
+    begin
+      peer_node s6 = new(6, 100, 200, 200);
+      peer_node s7 = new(7, 3000, 200, 200);
+      for (int i = 0; i < 100; i++) begin
+        fragment a0;
+        fragment a1;
+        fragment b0;
+        fragment b1;
+        s6.send(small_aggregate(6, 64), regs.node_id[3:0], 0, a0, a1);
+        s7.send(small_aggregate(7, 64), regs.node_id[3:0], 1, b0, b1);
+        rx_plan[0].push_back(forced(a0));
+        rx_plan[1].push_back(forced(b1));
+        rx_plan[0].push_back(forced(b0));
+        rx_plan[1].push_back(forced(a1));
+        wait_plan(4);
+      end
+      wait_quiet();
+    end
+    final_checks();
+
+    // T8: an old single and a new half mixed after a restart; undefined by the
+    // rules, so only whole frames with a good FCS may leave
+    begin
+      peer_node s = new(8, 0, 200, 0);
+      peer_node n = new(8, 0, 200, 200);
+      fragment old_single;
+      aggregate first = small_aggregate(8, 300);
+      aggregate second = small_aggregate(8, 300);
+      s.restart();
+      n.restart();
+      s.send(first, regs.node_id[3:0], 0, old_single, f1);
+      n.send(second, regs.node_id[3:0], 0, f0, f1);
+      foreach (first.frames[i])
+        loose_frames.push_back(first.frames[i]);
+      foreach (second.frames[i])
+        loose_frames.push_back(second.frames[i]);
+      bad_before = rx.bad_fcs;
+      rx_plan[1].push_back(forced(f1));
+      rx_plan[0].push_back(forced(old_single, 100));
+      wait_cycles(3000);
+      rx.expected[8].delete();
+      wait_quiet();
+      reg_read(REG_COUNT_BASE + COUNT_RX_BAD_FCS, value);
+      $display("T8: %0d frames of the mixed aggregate left m_axis, RX_BAD_FCS %0d", mixed_out, value);
+      for (int k = COUNT_RX_FRAGMENTS; k < COUNTERS; k++) begin
+        reg_read(REG_COUNT_BASE + k, value);
+        count_base[k] = model_count(k) - value;
+      end
+      reg_expect(REG_STATUS, STATUS_IDLE);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Main
+  // --------------------------------------------------------------------------
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    rnd  = new(seed);
+    regs = new;
+    tx   = new(regs);
+    rx   = new(regs);
+    foreach (peer_first[s])
+      peer_first[s] = -1;
+    tx.check_start_together = 1;
+    if ($test$plusargs("verbose")) begin
+      rx.verbose = 1;
+      tx.verbose = 1;
+    end
+
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+      begin
+        #(3.1 + 1.37 * (seed % 17));
+        forever #20.0 ring_clk = ~ring_clk;
+      end
+    join_none
+
+    $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+    start_up();
+    case (test_name)
+      "workload":     test_workload();
+      "classify":     test_classify();
+      "close_rules":  test_close_rules();
+      "split":        test_split();
+      "reorder":      test_reorder();
+      "restart":      test_restart();
+      "fcs":          test_fcs();
+      "ring":         test_ring();
+      "resets":       test_resets();
+      "backpressure": test_backpressure();
+      "loopback":     test_loopback();
+      "protocol":     test_protocol();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
