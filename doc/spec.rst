@@ -30,8 +30,43 @@ meets them, and derives its sizes, floorplan, clocking and budgets.
 
 The node table size ``NODES`` sets the number of destination queues
 (2 x ``NODES``) and receive windows (``NODES``). It is a parameter of the top
-level, 16 as planned, and may be set from 12 to 16 after trial synthesis.
-Table 1 will give the synthesized cell count of each unit.
+level, planned at 16 and accepted from 12 to 16 after trial synthesis. The
+trial synthesis of the full design gave 59,932 cells at 16 and 54,714 at 12,
+both well above the planned 32,000, so ``NODES`` is set to 12, the accepted
+size nearest the plan. Fragments from sources 12 to 15 are rejected, and
+node table entries 12 to 15 do not exist.
+
+The table below gives the cells and registers of each unit at ``NODES`` = 12,
+from a synthesis with the units kept apart and no timing target (commit
+f73bfcf). The distributor includes its split divider and both fragment
+readers. The top level holds the reset synchronizers and the SRAM wrappers.
+
+====================== ======== ========== ============ ===========
+Unit                   Cells    Registers  Area (um2)   Plan (cells)
+====================== ======== ========== ============ ===========
+``ring_node``          287      107        6,855        800
+``reg_bridge``         192      178        8,979        300
+``reg_file``           4,183    1,320      92,376       4,500
+``tx_ingress``         867      427        24,812       1,500
+``tx_classifier``      998      36         14,114       1,500
+``tx_page_pool``       3,853    626        60,001       1,200
+``tx_queues``          4,600    1,346      101,594      6,000
+``tx_packer``          2,052    733        49,024       1,500
+``tx_distributor``     11,657   1,773      176,980      4,000
+``tx_bank_port``       1,348    711        41,103       2,000
+``tx_channel_pipe`` x2 539      136        10,038       800
+``rx_ingress`` x2      11,250   2,130      188,532      6,000
+``rx_tracker``         6,437    872        93,043       3,000
+``rx_fcs_join``        2,802    37         31,451       2,000
+``rx_deaggregator``    3,628    837        66,848       2,000
+top level              503      4          3,371        300
+Total                  55,196   11,273     969,122      37,400
+====================== ======== ========== ============ ===========
+
+The excess over the plan lies mostly in the distributor (split arithmetic and
+two eight-word fragment readers), the receive lanes (page links and free maps
+in flops, the CRC and the trailer path) and the tracker (the one-cycle window
+check for both channels over every source).
 
 2 Clocks, resets and modes
 ==========================
