@@ -1071,6 +1071,9 @@ package agg_model;
     rx_window win [SOURCES];
     rx_held   current [2];
     eth_frame expected [SOURCES][$];
+    bit       deferred [2];
+    bit [31:0] deferred_word0 [2];
+    bit [31:0] deferred_word1 [2];
 
     int fragments;
     int rejected;
@@ -1094,6 +1097,8 @@ package agg_model;
       end
       current[0] = null;
       current[1] = null;
+      deferred[0] = 0;
+      deferred[1] = 0;
       clear_counts();
     endfunction
 
@@ -1248,7 +1253,16 @@ package agg_model;
       end
     endfunction
 
-    function bit header(int channel, longint cycle, bit [31:0] word0, bit [31:0] word1);
+    function bit receiving(rx_window w);
+      foreach (w.slot[i])
+        if (w.slot[i] != null)
+          if (!w.slot[i].done)
+            return 1;
+      return 0;
+    endfunction
+
+    function bit header(int channel, longint cycle, bit [31:0] word0, bit [31:0] word1,
+                        bit may_wait = 1);
       frag_header h = new;
       rx_window w;
       int d;
@@ -1269,6 +1283,16 @@ package agg_model;
       end else if (d >= 4096 - WINDOW) begin
         accept = 0;
       end else if (h.restart || !w.holds_any()) begin
+        // A re-base waits until the fragments still arriving in the old window end
+        if (may_wait && receiving(w)) begin
+          if (verbose)
+            $display("model: channel %0d waits to re-base with %s at %0d", channel, h.describe(), cycle);
+          current[channel] = null;
+          deferred[channel] = 1;
+          deferred_word0[channel] = word0;
+          deferred_word1[channel] = word1;
+          return 1;
+        end
         foreach (w.slot[i])
           w.slot[i] = null;
         w.base = h.seq;
@@ -1300,19 +1324,32 @@ package agg_model;
     endfunction
 
     function void fragment_end(int channel, longint cycle, stream_packet p);
-      rx_held f = current[channel];
+      rx_held f;
       rx_window w;
       advance(cycle);
+      if (deferred[channel]) begin
+        deferred[channel] = 0;
+        void'(header(channel, cycle, deferred_word0[channel], deferred_word1[channel], 0));
+      end
+      f = current[channel];
       current[channel] = null;
-      if (f == null)
-        return;
-      w = win[f.src];
-      if (w.slot[2 * (f.seq % 8) + channel] != f)
-        return;
-      for (int i = 0; i < f.length && 2 + i < p.words.size(); i++)
-        f.payload.push_back(p.words[2 + i]);
-      f.done = 1;
-      try_release(f.src, cycle);
+      if (f != null) begin
+        w = win[f.src];
+        if (w.slot[2 * (f.seq % 8) + channel] == f) begin
+          for (int i = 0; i < f.length && 2 + i < p.words.size(); i++)
+            f.payload.push_back(p.words[2 + i]);
+          f.done = 1;
+          try_release(f.src, cycle);
+        end
+      end
+      if (deferred[1 - channel]) begin
+        frag_header h = new;
+        h.decode(deferred_word0[1 - channel], deferred_word1[1 - channel]);
+        if (!receiving(win[h.src])) begin
+          deferred[1 - channel] = 0;
+          void'(header(1 - channel, cycle, deferred_word0[1 - channel], deferred_word1[1 - channel], 0));
+        end
+      end
     endfunction
 
     // Matches a frame from m_axis against the head of each source's queue

@@ -1,3 +1,6 @@
+// ============================================================================
+// files.f : testbench sources in compile order
+// ============================================================================
 tb/agg_model.sv
 tb/agg_stream_source.sv
 tb/agg_stream_sink.sv

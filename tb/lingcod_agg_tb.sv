@@ -25,8 +25,8 @@ module lingcod_agg_tb;
 
   logic   clk        = 1'b0;
   logic   ring_clk   = 1'b0;
-  logic   rst_n      = 1'b0;
-  logic   ring_rst_n = 1'b0;
+  logic   rst_n      = 1'b1;
+  logic   ring_rst_n = 1'b1;
   longint cycle;
 
   always @(posedge clk)
@@ -316,8 +316,11 @@ module lingcod_agg_tb;
       eth_frame f = new;
       int src;
       p.to_bytes(f.data);
-      if (rx.frame_out(f, src))
+      if (rx.frame_out(f, src)) begin
         frames_out++;
+        if (tx.verbose)
+          $display("m_axis: %s from source %0d at %0d", f.describe(), src, cycle);
+      end
       else if (tolerated(f))
         mixed_out++;
       else
@@ -543,6 +546,13 @@ module lingcod_agg_tb;
     end
   endtask
 
+  function automatic stream_packet frame_packet_of(fragment f);
+    stream_packet p = new;
+    p.words     = f.words;
+    p.last_keep = 4'b1111;
+    return p;
+  endfunction
+
   // Queues an aggregate of the peer on both channels
   function automatic void peer_send(peer_node peer, aggregate agg, bit prio, int skew = 0,
                                     bit drop0 = 0, bit drop1 = 0);
@@ -603,6 +613,10 @@ module lingcod_agg_tb;
         fail($sformatf("no quiet after %0d cycles: %0d frames due on m_axis, %0d fragments planned, receive model %s",
                        limit, rx.outstanding(), rx_plan[0].size() + rx_plan[1].size(),
                        rx.idle() ? "idle" : "holding fragments"));
+        for (int src = 0; src < SOURCES; src++)
+          if (rx.expected[src].size() > 0)
+            $display("  source %0d: %0d frames due, next %s", src, rx.expected[src].size(),
+                     rx.expected[src][0].describe());
         return;
       end
     end
@@ -635,7 +649,9 @@ module lingcod_agg_tb;
              frames_out, rx.bad_fcs);
   endtask
 
+  // Both resets fall after time 0, so that every asynchronous reset sees an edge
   task automatic start_up();
+    #1;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     wait_cycles(8);
@@ -679,7 +695,10 @@ module lingcod_agg_tb;
     longint   rx_beats0;
     longint   rx_beats1;
     longint   rx_start;
-    bit       rx_window_open;
+    longint   tx_cycles0;
+    longint   tx_cycles1;
+    longint   rx_cycles0;
+    longint   rx_cycles1;
     peer_node peers [3];
     int       sizes [5] = '{200, 512, 96, 1000, 333};
 
@@ -707,6 +726,7 @@ module lingcod_agg_tb;
         end
         tx_end = cycle;
         tx_beats1 = s_axis_mon.beats;
+        tx_cycles1 = cycle;
       end
 
       // Both receive channels at full rate
@@ -726,17 +746,20 @@ module lingcod_agg_tb;
           @(posedge clk);
         rx_end = cycle;
         rx_beats1 = m_axis_mon.beats;
+        rx_cycles1 = cycle;
       end
 
       // Measurement windows
       begin
         wait_cycles(300);
         tx_beats0 = s_axis_mon.beats;
+        tx_cycles0 = cycle;
         while (m_axis_mon.beats == 0)
           @(posedge clk);
         wait_cycles(1500);
         rx_start  = cycle;
         rx_beats0 = m_axis_mon.beats;
+        rx_cycles0 = cycle;
       end
     join
 
@@ -749,9 +772,9 @@ module lingcod_agg_tb;
              rx_start, rx_end);
     $display("workload: longest idle run inside a fragment, channel 0 %0d, channel 1 %0d cycles",
              bb0_tx_mon.longest_gap, bb1_tx_mon.longest_gap);
-    $display("FIGURE tx_beats_per_cycle %0.4f", real'(tx_beats1 - tx_beats0) / real'(tx_end - tx_start - 300));
+    $display("FIGURE tx_beats_per_cycle %0.4f", real'(tx_beats1 - tx_beats0) / real'(tx_cycles1 - tx_cycles0));
     $display("FIGURE rx_beats_per_cycle %0.4f",
-             rx_end > rx_start ? real'(rx_beats1 - rx_beats0) / real'(rx_end - rx_start) : 0.0);
+             rx_cycles1 > rx_cycles0 ? real'(rx_beats1 - rx_beats0) / real'(rx_cycles1 - rx_cycles0) : 0.0);
     $display("FIGURE workload_start_ns %0d", longint'(real'(tx_start) * period_ns));
     $display("FIGURE workload_end_ns %0d", longint'(real'(tx_end) * period_ns));
     $display("FIGURE cycles %0d", cycle);
@@ -1383,9 +1406,23 @@ module lingcod_agg_tb;
       begin
         wait_cycles(3000 + rnd.range(0, 500));
         tx_traffic_on = 0;
-        core_reset(20);
+        @(posedge clk);
+        #2;
+        rst_n = 1'b0;
+        wait_cycles(20);
         eth_in.flush();
         send_frame(frame_to(node_mac(1), 64, -1));
+        if (peer0.idle()) begin
+          fragment g0;
+          fragment g1;
+          q.send(peer_aggregate(2, q.src), 0, 0, g0, g1);
+          peer0.queue.push_back(frame_packet_of(g0));
+          if (g1 != null)
+            peer1.queue.push_back(frame_packet_of(g1));
+        end
+        #2;
+        rst_n = 1'b1;
+
         // Offered in the first cycle after the reset, taken by the second
         wait_core_out_of_reset();
         if (s_axis_tvalid !== 1'b1 || bb0_rx_valid !== 1'b1)
@@ -1927,6 +1964,8 @@ module lingcod_agg_tb;
     int bad_before;
     bit [31:0] value;
 
+    // Reorder timeout of 4 units where a case needs one, 256 elsewhere so that no
+    // timeout races a fragment still arriving
     watchdog_cycles = 150000;
     configure(13 % nodes, 2048, 31, 4, 4);
 
@@ -1984,6 +2023,7 @@ module lingcod_agg_tb;
     end
 
     // T5: a restart fragment waits until a half-received fragment is discarded
+    reg_write(REG_REORDER_TIME, 256);
     begin
       peer_node s = new(4, 10, 200, 200);
       peer_node r = new(4, 0, 200, 200);
