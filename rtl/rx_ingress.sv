@@ -26,6 +26,7 @@ module rx_ingress
   output logic        chk_single,
   input  logic        chk_wait,
   input  logic        chk_accept,
+  input  logic        at_base,
 
   // Fragment stored
   output logic        done_valid,
@@ -55,6 +56,10 @@ module rx_ingress
 );
 
   localparam logic [31:0] RESIDUE = 32'hDEBB_20E3;
+
+  // A 512-word fragment and its trailer take 33 pages, which are kept for
+  // fragments at their window's base.
+  localparam int RESERVE = 33;
 
   // --------------------------------------------------------------------------
   // Input capture and skid buffer
@@ -181,6 +186,12 @@ module rx_ingress
   end
 
   assign refill = (!spare_valid | take_page) & (free_map != 64'd0);
+
+  // A fragment above its window's base stalls on the reserve, so that it
+  // cannot take the pages that the base fragment needs to finish.
+  logic page_ready;
+
+  assign page_ready = spare_valid & (at_base | free_pages > 7'(RESERVE));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -325,7 +336,7 @@ module rx_ingress
         consume = in_avail & !chk_wait;
       end
       PAYLOAD: begin
-        if (in_avail && (!need_page || spare_valid) && (buffer_room || !(word_index[0] || payload_end))) begin
+        if (in_avail && (!need_page || page_ready) && (buffer_room || !(word_index[0] || payload_end))) begin
           consume    = 1'b1;
           take_page  = need_page;
           link_write = need_page & first_valid;
@@ -339,7 +350,7 @@ module rx_ingress
         end
       end
       TRAILER0: begin
-        if ((first_valid || spare_valid) && buffer_room && !record_valid) begin
+        if ((first_valid || page_ready) && buffer_room && !record_valid) begin
           take_page = !first_valid;
           push      = 1'b1;
           push_addr = {first_valid ? first_page : spare, 3'd0};

@@ -73,6 +73,7 @@ module rx_path #(
   logic [1:0]       chk_single;
   logic [1:0]       chk_wait;
   logic [1:0]       chk_accept;
+  logic [1:0]       lane_at_base;
 
   logic [1:0]       done_valid;
   logic [1:0][3:0]  done_src;
@@ -125,6 +126,7 @@ module rx_path #(
     .chk_single     (chk_single[0]),
     .chk_wait       (chk_wait[0]),
     .chk_accept     (chk_accept[0]),
+    .at_base        (lane_at_base[0]),
     .done_valid     (done_valid[0]),
     .done_src       (done_src[0]),
     .done_slot      (done_slot[0]),
@@ -165,6 +167,7 @@ module rx_path #(
     .chk_single     (chk_single[1]),
     .chk_wait       (chk_wait[1]),
     .chk_accept     (chk_accept[1]),
+    .at_base        (lane_at_base[1]),
     .done_valid     (done_valid[1]),
     .done_src       (done_src[1]),
     .done_slot      (done_slot[1]),
@@ -205,6 +208,7 @@ module rx_path #(
     .chk_single         (chk_single),
     .chk_wait           (chk_wait),
     .chk_accept         (chk_accept),
+    .lane_at_base       (lane_at_base),
     .done_valid         (done_valid),
     .done_src           (done_src),
     .done_slot          (done_slot),

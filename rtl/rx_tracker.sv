@@ -19,6 +19,7 @@ module rx_tracker
   input  logic [1:0]                 chk_single,
   output logic [1:0]                 chk_wait,
   output logic [1:0]                 chk_accept,
+  output logic [1:0]                 lane_at_base,
 
   input  logic [1:0]                 done_valid,
   input  logic [1:0][NODE_BITS-1:0]  done_src,
@@ -67,15 +68,43 @@ module rx_tracker
   // Source range
   // --------------------------------------------------------------------------
 
+  localparam int SOURCES = 1 << NODE_BITS;
+
   logic src_ok0;
   logic src_ok1;
 
-  if (NODES < (1 << NODE_BITS)) begin : g_partial
+  if (NODES < SOURCES) begin : g_partial
     assign src_ok0 = chk_src[0] < NODE_BITS'(NODES);
     assign src_ok1 = chk_src[1] < NODE_BITS'(NODES);
   end else begin : g_full
     assign src_ok0 = 1'b1;
     assign src_ok1 = 1'b1;
+  end
+
+  // The checks read the tables through copies padded to every source
+  // number. A source at or above NODES reads an empty, unsynchronized window.
+  logic [SEQ_BITS-1:0] base_table     [SOURCES];
+  logic [7:0]          present0_table [SOURCES];
+  logic [7:0]          present1_table [SOURCES];
+  logic [SOURCES-1:0]  synced_table;
+  logic [SOURCES-1:0]  flush_table;
+  logic [SOURCES-1:0]  holding_table;
+
+  assign synced_table  = SOURCES'(synced);
+  assign flush_table   = SOURCES'(flush);
+  assign holding_table = SOURCES'(holding);
+
+  always_comb begin
+    for (int s = 0; s < SOURCES; s++) begin
+      base_table[s]     = '0;
+      present0_table[s] = '0;
+      present1_table[s] = '0;
+    end
+    for (int s = 0; s < NODES; s++) begin
+      base_table[s]     = base[s];
+      present0_table[s] = present0[s];
+      present1_table[s] = present1[s];
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -100,12 +129,12 @@ module rx_tracker
   logic                 set_base0;
   logic                 start_flush0;
 
-  assign base0        = src_ok0 ? base[chk_src[0]] : '0;
-  assign synced0      = src_ok0 & synced[chk_src[0]];
-  assign flush0       = src_ok0 & flush[chk_src[0]];
-  assign holding0     = src_ok0 & holding[chk_src[0]];
+  assign base0        = base_table[chk_src[0]];
+  assign synced0      = synced_table[chk_src[0]];
+  assign flush0       = flush_table[chk_src[0]];
+  assign holding0     = holding_table[chk_src[0]];
   assign slot0        = chk_seq[0][2:0];
-  assign duplicate0   = src_ok0 & present0[chk_src[0]][slot0];
+  assign duplicate0   = present0_table[chk_src[0]][slot0];
   assign seq_hi0      = chk_seq[0][SEQ_BITS-1:3];
   assign seq_hi0_up   = seq_hi0 + HI_BITS'(1);
   assign seq_hi0_down = seq_hi0 - HI_BITS'(1);
@@ -175,12 +204,12 @@ module rx_tracker
 
   assign same_source  = chk_valid[0] & src_ok0 & chk_src[0] == chk_src[1];
   assign after0       = same_source & set_base0;
-  assign base1        = src_ok1 ? base[chk_src[1]] : '0;
-  assign synced1      = (src_ok1 & synced[chk_src[1]]) | after0;
-  assign flush1       = (src_ok1 & flush[chk_src[1]]) | (same_source & start_flush0);
-  assign holding1     = (src_ok1 & holding[chk_src[1]]) | (same_source & chk_accept[0]);
+  assign base1        = base_table[chk_src[1]];
+  assign synced1      = synced_table[chk_src[1]] | after0;
+  assign flush1       = flush_table[chk_src[1]] | (same_source & start_flush0);
+  assign holding1     = holding_table[chk_src[1]] | (same_source & chk_accept[0]);
   assign slot1        = chk_seq[1][2:0];
-  assign duplicate1   = src_ok1 & present1[chk_src[1]][slot1];
+  assign duplicate1   = present1_table[chk_src[1]][slot1];
   assign seq_hi1      = chk_seq[1][SEQ_BITS-1:3];
   assign seq_hi1_up   = seq_hi1 + HI_BITS'(1);
   assign seq_hi1_down = seq_hi1 - HI_BITS'(1);
@@ -224,6 +253,23 @@ module rx_tracker
         chk_accept[1] = !holding1 & !rel_block1;
         set_base1     = !holding1 & !rel_block1;
       end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Base flags of the lanes
+  // --------------------------------------------------------------------------
+
+  // A lane stores into its page reserve only a fragment at its window's base,
+  // or one of a window being flushed, which is discarded once stored. The
+  // flag stays low in the header cycle, because a re-base made in that cycle
+  // is not yet in the stored base. It is off the window update loop.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_at_base <= '0;
+    end else begin
+      lane_at_base[0] <= !chk_valid[0] & (flush0 | base0 == chk_seq[0]);
+      lane_at_base[1] <= !chk_valid[1] & (flush1 | base1 == chk_seq[1]);
     end
   end
 

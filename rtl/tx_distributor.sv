@@ -75,6 +75,17 @@ module tx_distributor
 
   assign agg_ready = split_ready;
 
+  // Node-indexed reads go through tables padded to every 4-bit node number,
+  // which read 0 above NODES. Such nodes are never queued.
+  localparam int NODE_NUMBERS  = 1 << NODE_BITS;
+  localparam int LOADING_TABLE = NODE_NUMBERS * LOADING_BITS;
+
+  logic [LOADING_TABLE-1:0] loading0_table;
+  logic [LOADING_TABLE-1:0] loading1_table;
+
+  assign loading0_table = LOADING_TABLE'(cfg_node_b0);
+  assign loading1_table = LOADING_TABLE'(cfg_node_b1);
+
   // The loadings are those of the table when the aggregate is taken
   tx_split u_split (
     .clk          (clk),
@@ -82,8 +93,8 @@ module tx_distributor
     .start_valid  (agg_valid),
     .start_ready  (split_ready),
     .words        (agg_words),
-    .loading0     (cfg_node_b0[agg_node * 10 +: 10]),
-    .loading1     (cfg_node_b1[agg_node * 10 +: 10]),
+    .loading0     (loading0_table[agg_node * LOADING_BITS +: LOADING_BITS]),
+    .loading1     (loading1_table[agg_node * LOADING_BITS +: LOADING_BITS]),
     .result_valid (split_valid),
     .result_ready (split_take),
     .channels     (split_channels),
@@ -406,16 +417,29 @@ module tx_distributor
 
   // A table write in the cycle an aggregate takes its number restarts the
   // sequence after that aggregate.
-  logic [11:0]      node_seq [NODES];
-  logic [NODES-1:0] node_restarting;
-  logic [11:0]      seq_now;
-  logic             restart_now;
+  logic [11:0]             node_seq [NODES];
+  logic [NODES-1:0]        node_restarting;
+  logic [11:0]             seq_now;
+  logic                    restart_now;
 
-  logic [11:0]      seq_next;
+  logic [11:0]             seq_next;
+  logic [11:0]             seq_table [NODE_NUMBERS];
+  logic [NODE_NUMBERS-1:0] restarting_table;
 
-  assign seq_now     = node_seq[job_node];
+  assign restarting_table = NODE_NUMBERS'(node_restarting);
+
+  always_comb begin
+    for (int i = 0; i < NODE_NUMBERS; i++) begin
+      seq_table[i] = 12'd0;
+    end
+    for (int i = 0; i < NODES; i++) begin
+      seq_table[i] = node_seq[i];
+    end
+  end
+
+  assign seq_now     = seq_table[job_node];
   assign seq_next    = seq_now + 12'd1;
-  assign restart_now = node_restarting[job_node];
+  assign restart_now = restarting_table[job_node];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -455,4 +455,14 @@ module tx_path
     .bb_tx_ready (bb1_tx_ready)
   );
 
+  // --------------------------------------------------------------------------
+  // Descriptor port check
+  // --------------------------------------------------------------------------
+
+  // The read data of a descriptor written on the other port in the same cycle
+  // are not defined. The ingress writes a page's link only while its aggregate
+  // is open, and the distributor reads only closed aggregates.
+  desc_ports_apart : assert property (@(posedge clk)
+    (tx_desc_a_cs && tx_desc_a_we && tx_desc_b_cs && !tx_desc_b_we) |-> (tx_desc_a_addr != tx_desc_b_addr));
+
 endmodule
