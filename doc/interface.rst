@@ -350,8 +350,17 @@ is discarded and counted once in ``RX_BAD_FCS``.
 
 Each channel lowers ``bbN_rx_ready`` when its write buffer is full or its part
 of the reorder buffer (64 pages of 64 bytes) cannot take the fragment's next
-page. A fragment that would need more than the free pages is still accepted
-word by word as pages free up, so the channel stalls rather than drops. With
+page. A fragment of L payload words takes 1 + ceil((L - 12) / 16) pages, and
+one page for L up to 12, because its 16-byte trailer is stored with it. A
+fragment that would need more than the free pages is still accepted word by
+word as pages free up, so the channel stalls rather than drops.
+
+The last 33 free pages of a channel, one largest fragment, go only to a
+fragment that is at its source's window base or belongs to a window being
+flushed. A fragment above the base that needs a page then waits with
+``bbN_rx_ready`` low until more pages are free or it becomes the base. Under
+the link conditions of section 4.1 every such wait ends, at worst after
+reorder timeouts. With
 ``m_axis_tready`` high and both channels sending at full rate, ``m_axis``
 carries one beat every cycle in steady state, for frames of 64 to 1,518 bytes.
 
@@ -377,6 +386,8 @@ the release path                      port. The release path reads on a port
                                       idle in that cycle.
 Both channels check one source in     Channel 0 first, then channel 1
 one cycle                             (section 4.1).
+Reorder buffer pages, a fragment      The base fragment gets the last 33
+above the base and a base fragment    pages (section 4.4).
 A release and a check of one source   The release waits one cycle. The check
 in one cycle                          sees the window before the release.
 Register write and a frame that uses  The frame uses the table as it stands

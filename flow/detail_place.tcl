@@ -12,6 +12,10 @@ set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_la
 estimate_parasitics -placement
 repair_design
 
+# Setup on ideal clocks: long nets behind weak drivers are sized and
+# buffered here, so that placed timing shows the logic, not the drive
+repair_timing -setup -sequence "sizeup,buffer,swap"
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose
