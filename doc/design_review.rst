@@ -11,7 +11,7 @@ The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. Each finding below was
 worked as a concrete failing case and the plan was changed as stated. The last
 column names the testbench run (``+test=NAME``) or the flow run that covers
-the finding. A run marked *open* does not exist yet.
+the finding. Runs named in code style are testbench runs.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -30,7 +30,7 @@ the finding. A run marked *open* does not exist yet.
      - high
      - The fragment header carries the cut frame's padding count. The trailer
        holds the verdict bitmap and the cut frame's remainder.
-     - open
+     - ``fcs`` (every cut position, every length modulo 4, bad FCS in head, tail and whole frames), ``loopback``
    * - R2
      - b0 = 480, b1 = 120, A = 1,780 gives 3 symbols on channel 0 and 4 on
        channel 1 when the 8-byte headers are left out. b0 = 101, b1 = 99,
@@ -38,7 +38,7 @@ the finding. A run marked *open* does not exist yet.
      - high
      - S = ceil((A + 16) / (b0 + b1)), L0 a multiple of 4 in
        [A + 8 - S b1, S b0 - 8], otherwise fill words on the early fragment.
-     - open
+     - ``split`` (both review cases exactly, random loadings), ``loopback``; the split unit test over 3.4 million cases
    * - R3
      - 1,518-byte frames round robin over 11 queues: ten open aggregates hold
        240 of 256 pages, no close rule fires, and later frames drop while both
@@ -46,7 +46,7 @@ the finding. A run marked *open* does not exist yet.
      - high
      - Fourth close rule: below 24 free pages the oldest open aggregate is
        closed.
-     - open
+     - ``close_rules`` (36 frames of 1,518 bytes over every queue, long hold time, no drop), ``workload``
    * - R4
      - Both channels at full rate with 64-byte frames ask 1.03 accesses a
        cycle of one receive bank, and serial trailer reads add about 18
@@ -54,14 +54,14 @@ the finding. A run marked *open* does not exist yet.
      - medium
      - Deaggregator reads win bank conflicts, lanes buffer two words, and
        records, trailers and the join run one aggregate ahead.
-     - open
+     - ``workload``: 1.0 beats a cycle out with 64-byte and 1,518-byte frames
    * - R5
      - A core reset clears the windows to base 0 while a peer sends sequence
        1,500, so the peer's aggregates drop for 2,596 sequence numbers.
      - high
      - Windows start unsynchronized and the first fragment sets the base. A
        restart flag lets an out-of-window fragment re-base.
-     - open
+     - ``restart`` (core reset in mid-traffic, then a peer far from 0), ``protocol``, and the ordering models
    * - R6
      - A ring reset alone flips the request toggle and the core replays the
        last write. A core reset alone pairs every later answer with the
@@ -70,52 +70,52 @@ the finding. A run marked *open* does not exist yet.
      - Bridge toggles are reset only while both resets are asserted, the core
        half answers with an error status during a core reset, and the ring
        node starts a request only when the toggles match.
-     - open
+     - ``ring`` and ``resets`` (each reset alone in mid-access, an access in the first cycle after each)
    * - R7
      - A duplicated fragment passes the window check, takes 17 more pages and
        overwrites the record, so four duplicates fill bank 0 for good.
      - high
      - A fragment is accepted only when its {slot, channel} present bit is
        clear. A rejected fragment takes no page and is counted.
-     - open
+     - ``reorder`` (duplicates, late and out-of-window fragments, 64 free pages a bank when idle)
    * - R8
      - A tagged 1,522-byte frame carrying a 1,500-byte packet is dropped by
        the 1,518-byte rule, so no full-size packet can use the high class.
      - high
      - 64 to 1,518 bytes untagged and up to 1,522 tagged.
-     - open
+     - ``classify`` (1,522-byte tagged frames in both classes)
    * - R9
      - b0 = b1 = 0 divides by zero and channel 1's length wraps. b0 = 0 sends
        an 8-byte header on a channel with no capacity.
      - medium
      - Frames to an entry with b0 + b1 = 0 are dropped and counted. With one
        loading at 0 the aggregate goes as one flagged fragment.
-     - open
+     - ``classify`` (b0 + b1 = 0 dropped), ``split`` (each loading 0, both 0)
    * - R10
      - 3% delay gates in the base cost 3,840 to 4,800 changed instances when
        the kit update bans them, before any capacitance repair.
      - high
      - Delay gates and ``sg13g2_buf_1`` are dont_use from the first
        synthesis. Hold is repaired with drive 2 and up.
-     - open
+     - ``make check-cells`` counts banned cells in every netlist (zero) and the hold-buffer share
    * - R11
      - 8,500 scan flops alone need 0.54 mm2, so an outline sized for
        0.62 mm2 of standard cells was 4 to 6% too small.
      - medium
      - Cell area restated as about 0.80 mm2, die about 4,300 x 860 um, the
        outline fixed at RTL freeze.
-     - open
+     - run place-01 (area and utilization from the placed design)
    * - R12
      - A ring output register at the east end arrives 1.5 to 3 ns after the
        other ``ring_clk`` registers, against 0.8 ns allowed at a port.
      - medium
      - Every ``ring_clk`` register sits at the west end. ``ring_out`` crosses
        the strip as data.
-     - open
+     - the sign-off clocks check and ``make clock-report`` on the routed design
    * - R13
      - Port budgets left out the uncertainty and the port-register offset, so
        a baseband path built to 4.6 ns misses by about 0.57 ns.
      - medium
      - Budgets of 4.5 ns (Ethernet) and 4.0 ns (baseband) before setup, and
        every port registered at its pin.
-     - open
+     - placed and routed timing by interface; the sign-off sdc and slack checks
