@@ -82,3 +82,29 @@ $(EQUIV_DIR)/wrong.yaml: $(EQUIV_INPUTS)/reference.v $(EQUIV_DIR)/wrong/netlist.
 
 # $(call equiv_run,JOB) runs the checker on a job file of EQUIV_DIR
 equiv_run = (cd -P $(EQUIV_DIR) && $(EQUIV) --config $(1))
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+.PHONY: equiv equiv-fails
+
+# Global placement is the last netlist of CI. Its flops are scan flops with
+# the scan input on their own output, held off by scan_en.
+equiv: $(EQUIV_DIR)/netlist.yaml
+	$(call equiv_run,netlist.yaml) 2>&1 | tee $(EQUIV_DIR)/eqcheck.log
+
+# One NAND2 of the netlist becomes a NOR2 with the same pins. The check
+# must find the difference, and no other outcome passes.
+$(EQUIV_DIR)/wrong/netlist.v: $(EQUIV_INPUTS)/netlist.v
+	@mkdir -p $(@D)
+	sed '0,/^ sg13g2_nand2_1 /s// sg13g2_nor2_1 /' $< > $@
+	@! cmp -s $< $@
+
+equiv-fails: $(EQUIV_DIR)/wrong.yaml
+	@status=0; $(call equiv_run,wrong.yaml) > $(EQUIV_DIR)/eqcheck_wrong.log 2>&1 || status=$$?; \
+	grep -E '$(EQUIV_VERDICT)' $(EQUIV_DIR)/eqcheck_wrong.log; \
+	if [ $$status -ne $(EQUIV_DIFFERENT) ]; then \
+	    echo "equiv-fails: the check ended with status $$status on the wrong netlist, not with a difference"; exit 1; \
+	fi
+	@echo "equiv-fails: the check rejects the wrong netlist, as it must"

@@ -14,6 +14,16 @@ SYNTH_RUN     = $(SYNTH) $(SYNTH_SCRIPT)
 PNR     ?= laypnr
 PNR_RUN  = $(PNR) -exit -no_init -no_splash -threads $(THREADS)
 
+# GDS merge in KLayout's Python, and the layout picture in OpenROAD's
+# viewer without a display
+PYTHON_EXE ?= python3
+GDS_RUN     = $(PYTHON_EXE)
+IMAGE_RUN   = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash
+
+# Sign-off of the base design
+SIGNOFF     ?= signoff
+SIGNOFF_RUN  = $(SIGNOFF) run
+
 # Simulation and equivalence, used by later stages
 SIM   ?= poppy
 EQUIV ?= eqcheck
