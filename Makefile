@@ -171,6 +171,151 @@ check-floorplan-fails:
 # reads the SDC again with ::clock_tree_built set to 1, so that the port
 # delays count from the tree's mean arrival.
 
+# Fast corner (1.32 V, -40 C), for hold; the SRAMs' fast views are at -55 C
+FAST_LIBS       := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+MACRO_FAST_LIBS := $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
+                   $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
+
+# Layouts of the cells and SRAMs, and the layer map of the GDS merge
+CELL_GDS        := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+                   $(SRAM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
+                   $(SRAM_DIR)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
+GDS_LAYER_MAP   := $(PLATFORM_DIR)/sg13g2.map
+
+export FAST_LIBS MACRO_FAST_LIBS CELL_GDS GDS_LAYER_MAP
+
+FINAL   := $(BUILD)/final
+VIEWS   := $(BUILD)/views
+REPORTS := $(BUILD)/reports
+CORNERS := slow fast
+
+CORNER_FLOW := $(FLOW_COMMON) flow/corners.tcl $(FUNC_SDC)
+
+$(STAMPS)/clock_tree.md5: $(BUILD)/6_detail_place.odb flow/clock_tree.tcl $(CORNER_FLOW) $(SETTINGS)/clock_tree.tcl $(SETTINGS)/placement.tcl FORCE
+	$(stamp)
+$(BUILD)/7_clock_tree.odb: $(STAMPS)/clock_tree.md5
+	$(call layout_stage,flow/clock_tree.tcl)
+
+$(STAMPS)/repair_timing.md5: $(BUILD)/7_clock_tree.odb flow/repair_timing.tcl $(CORNER_FLOW) $(SETTINGS)/repair.tcl $(FAST_LIBS) $(MACRO_FAST_LIBS) FORCE
+	$(stamp)
+$(BUILD)/8_repair_timing.odb: $(STAMPS)/repair_timing.md5
+	$(call layout_stage,flow/repair_timing.tcl)
+
+$(STAMPS)/global_route.md5: $(BUILD)/8_repair_timing.odb flow/global_route.tcl $(CORNER_FLOW) $(SETTINGS)/repair.tcl $(SETTINGS)/routing.tcl FORCE
+	$(stamp)
+$(BUILD)/9_global_route.odb: $(STAMPS)/global_route.md5
+	$(call layout_stage,flow/global_route.tcl)
+
+$(STAMPS)/detail_route.md5: $(BUILD)/9_global_route.odb flow/detail_route.tcl $(CORNER_FLOW) $(SETTINGS)/repair.tcl $(SETTINGS)/routing.tcl FORCE
+	$(stamp)
+$(BUILD)/10_detail_route.odb: $(STAMPS)/detail_route.md5
+	$(call layout_stage,flow/detail_route.tcl)
+
+# The final stage also writes the DEF and netlist under $(FINAL)
+$(STAMPS)/finish.md5: $(BUILD)/10_detail_route.odb flow/finish.tcl $(CORNER_FLOW) $(SETTINGS)/routing.tcl FORCE
+	$(stamp)
+$(BUILD)/11_final.odb: $(STAMPS)/finish.md5
+	$(call layout_stage,flow/finish.tcl)
+$(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).v: $(BUILD)/11_final.odb ;
+
+$(STAMPS)/gds.md5: $(FINAL)/$(DESIGN).def flow/gds.py $(CELL_GDS) FORCE
+	$(stamp)
+$(FINAL)/$(DESIGN).gds: $(STAMPS)/gds.md5
+	@mkdir -p $(LOGS)
+	$(GDS_RUN) flow/gds.py $(FINAL)/$(DESIGN).def $@ 2>&1 | tee $(LOGS)/gds.log
+
+$(FINAL)/$(DESIGN).png: $(FINAL)/$(DESIGN).def flow/picture.tcl
+	@mkdir -p $(LOGS)
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1200 $(IMAGE_RUN) flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
+
+# ----------------------------------------------------------------------------
+# Clock report and cell check
+# ----------------------------------------------------------------------------
+
+# Insertion delay and skew of both clocks, port registers and macro lead,
+# one session a corner, after the tree and on the final layout
+CLOCK_STAGES  := 7_clock_tree 11_final
+CLOCK_REPORTS := $(foreach stage,$(CLOCK_STAGES),$(foreach corner,$(CORNERS),$(REPORTS)/clock_tree_$(stage)_$(corner).rpt))
+
+define clock_report
+	@mkdir -p $(LOGS)
+	CLOCK_STAGE=$(1) CORNER=$(2) $(PNR_RUN) flow/clock_report.tcl 2>&1 | tee $(LOGS)/clock_tree_$(1)_$(2).log
+endef
+
+CLOCK_REPORT_INPUTS := flow/clock_report.tcl $(CORNER_FLOW) $(SETTINGS)/clock_tree.tcl $(SETTINGS)/routing.tcl
+
+$(REPORTS)/clock_tree_7_clock_tree_%.rpt: $(BUILD)/7_clock_tree.odb $(CLOCK_REPORT_INPUTS)
+	$(call clock_report,7_clock_tree,$*)
+
+$(REPORTS)/clock_tree_11_final_%.rpt: $(BUILD)/11_final.odb $(CLOCK_REPORT_INPUTS)
+	$(call clock_report,11_final,$*)
+
+# Banned cells and the hold buffers' share of cell area in the final netlist
+check-cells: $(FINAL)/$(DESIGN).v
+	@mkdir -p $(LOGS)
+	CHECK_NETLIST=$< CHECK_TOP=$(DESIGN) $(PNR_RUN) flow/check_cells.tcl 2>&1 | tee $(LOGS)/check_cells.log
+
+# The same check on a small netlist with banned cells must fail
+BAD_CELLS := tests/cases/bad_cells.v
+
+check-cells-fails:
+	@mkdir -p $(LOGS)
+	@if CHECK_NETLIST=$(BAD_CELLS) CHECK_TOP=bad_cells $(PNR_RUN) flow/check_cells.tcl > $(LOGS)/check_cells_bad.log 2>&1; then \
+	    echo "check-cells-fails: the check passed $(BAD_CELLS)"; exit 1; \
+	fi
+	@grep -E '^(pass|FAIL) ' $(LOGS)/check_cells_bad.log
+	@echo "check-cells-fails: the check rejects $(BAD_CELLS), as it must"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# One session a corner: with both loaded, the fast model would take the
+# slow corner's delays. The slow session also writes the abstract and the
+# functional constraints, and one more session those of scan shift.
+$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/11_final.odb flow/views.tcl $(CORNER_FLOW) $(SETTINGS)/routing.tcl
+	@mkdir -p $(LOGS)
+	CORNER=$* MODE=func $(PNR_RUN) flow/views.tcl 2>&1 | tee $(LOGS)/views_$*.log
+
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_func.sdc: $(VIEWS)/$(DESIGN)_slow.lib ;
+
+$(VIEWS)/$(DESIGN)_shift.sdc: $(BUILD)/11_final.odb flow/views.tcl $(CORNER_FLOW) $(SETTINGS)/routing.tcl $(SHIFT_SDC)
+	@mkdir -p $(LOGS)
+	CORNER=slow MODE=shift $(PNR_RUN) flow/views.tcl 2>&1 | tee $(LOGS)/views_shift.log
+
+$(VIEWS)/$(DESIGN).v: $(FINAL)/$(DESIGN).v
+	@mkdir -p $(@D)
+	cp $< $@
+
+VIEW_FILES := $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) \
+              $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc \
+              $(VIEWS)/$(DESIGN).v $(FINAL)/$(DESIGN).gds
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+.PHONY: cts route final gds picture clock-report check-cells check-cells-fails views signoff
+
+cts: $(BUILD)/7_clock_tree.odb $(REPORTS)/clock_tree_7_clock_tree_slow.rpt $(REPORTS)/clock_tree_7_clock_tree_fast.rpt
+
+route: $(BUILD)/10_detail_route.odb
+
+final: $(BUILD)/11_final.odb
+
+gds: $(FINAL)/$(DESIGN).gds
+
+picture: $(FINAL)/$(DESIGN).png
+
+clock-report: $(CLOCK_REPORTS)
+
+views: $(VIEW_FILES)
+
+# The whole flow from synthesis to GDS and the views, the project's own
+# checks, then sign-off of the base design
+signoff: views clock-report check-cells check-cells-fails check-floorplan
+	$(SIGNOFF_RUN) signoff/$(DESIGN).toml
+
 clean:
 	rm -rf $(BUILD)
 
@@ -179,28 +324,6 @@ clean:
 # ----------------------------------------------------------------------------
 
 include tools/equiv.mk
-
-.PHONY: eqcheck eqcheck-fails
-
-# Global placement is the last netlist of CI. Its flops are scan flops with
-# the scan input on their own output, held off by scan_en.
-eqcheck: $(EQUIV_DIR)/netlist.yaml
-	$(call equiv_run,netlist.yaml) 2>&1 | tee $(EQUIV_DIR)/eqcheck.log
-
-# One NAND2 of the netlist becomes a NOR2 with the same pins. The check
-# must find the difference, and no other outcome passes.
-$(EQUIV_DIR)/wrong/netlist.v: $(EQUIV_INPUTS)/netlist.v
-	@mkdir -p $(@D)
-	sed '0,/^ sg13g2_nand2_1 /s// sg13g2_nor2_1 /' $< > $@
-	@! cmp -s $< $@
-
-eqcheck-fails: $(EQUIV_DIR)/wrong.yaml
-	@status=0; $(call equiv_run,wrong.yaml) > $(EQUIV_DIR)/eqcheck_wrong.log 2>&1 || status=$$?; \
-	grep -E '$(EQUIV_VERDICT)' $(EQUIV_DIR)/eqcheck_wrong.log; \
-	if [ $$status -ne $(EQUIV_DIFFERENT) ]; then \
-	    echo "eqcheck-fails: the check ended with status $$status on the wrong netlist, not with a difference"; exit 1; \
-	fi
-	@echo "eqcheck-fails: the check rejects the wrong netlist, as it must"
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -212,7 +335,7 @@ SIGNOFF_CI_CHECKS ?= lock,design,bench
 SIGNOFF_ACCEPTED  := ^SIGNOFF (PASS|OPEN|PARTIAL)( |$$)
 
 # Each step is a make target, run in this order
-CI_STEPS := ci-signoff ci-flow eqcheck ci-early check-floorplan check-floorplan-fails
+CI_STEPS := ci-signoff ci-flow equiv ci-early check-floorplan check-floorplan-fails
 
 .PHONY: ci ci-signoff ci-early
 
