@@ -288,11 +288,17 @@ this list that applies decides:
    nothing, re-bases the window to its sequence number and is accepted.
    Every fragment held in the old window is discarded first, and the check
    waits (``bbN_rx_ready`` low) until they are.
-5. Any other fragment is rejected as out of window.
+5. With ahead below 16 while the aggregate at the base is complete, the
+   check waits (``bbN_rx_ready`` low) and is made again once the base has
+   advanced.
+6. Any other fragment is rejected as out of window.
 
 Rule 3 keeps a second copy of a released restart fragment, or the late half of
 a skipped aggregate, from re-basing the window backwards. The idle case of
 rule 4 lets a window whose fragments were all skipped follow the sender again.
+Rule 5 lets a window whose aggregates are complete but not yet released take
+the sender's next fragments without loss. The wait ends because a complete
+base aggregate is always released while ``m_axis_tready`` is high.
 
 A rejected fragment is consumed without storing it and counted in
 ``RX_REJECTED``. Accepted fragments are counted in ``RX_FRAGMENTS``.
@@ -320,8 +326,10 @@ ordering models of the design specification assume:
 The aggregate at the window's base is complete when both fragments are held,
 or when one fragment with ``single`` set is held. A complete aggregate is
 released, and the base advances by one. Aggregates are released in sequence
-order for each source. Releases of different sources are interleaved in the
-order they become complete, and their order is free.
+order for each source. Releases of different sources are picked round robin
+among the sources whose base aggregate is complete or due to be skipped or
+discarded, so a source waits for at most NODES releases of others. The order
+of frames of different sources on ``m_axis`` is otherwise free.
 
 When the base aggregate is incomplete while any fragment of that source is
 held, a timer runs. After ``REORDER_TIME`` x 16 to (``REORDER_TIME`` + 1) x 16

@@ -19,6 +19,7 @@ const
   LATE_ZONE     : true;  -- a fragment just below the base is late, restart or not
   IDLE_RESYNC   : true;  -- an empty window re-bases on a fragment ahead of it
   QUIET_RESTART : true;  -- a sequence restarts only once the old one has drained
+  FULL_WAIT     : true;  -- a fragment beyond a window of complete aggregates waits
 
 type
   seq_t     : 0..SEQS-1;
@@ -139,6 +140,15 @@ begin
   return oldest;
 end;
 
+function base_complete() : boolean;
+var s : slot_t;
+begin
+  s := slot_of(rx_base);
+  return (rx_held[s][0].present & rx_held[s][1].present)
+       | (rx_held[s][0].present & rx_held[s][0].frag.single)
+       | (rx_held[s][1].present & rx_held[s][1].frag.single);
+end;
+
 procedure clear_slot(s : slot_t);
 begin
   for c : channel_t do
@@ -248,6 +258,18 @@ begin
   end;
 end;
 
+-- A fragment 1 to WINDOW numbers beyond the window waits while the base
+-- aggregate is complete, because the releases will make room for it.
+function waits(f : fragment_t) : boolean;
+var ahead : seq_t;
+begin
+  if !FULL_WAIT | !rx_synced | f.restart then
+    return false;
+  end;
+  ahead := distance(f.seq, rx_base);
+  return ahead >= WINDOW & ahead < 2*WINDOW & base_complete();
+end;
+
 function next_accepted() : boolean;
 var f : fragment_t;
 begin
@@ -258,15 +280,6 @@ end;
 -- ----------------------------------------------------------------------------
 -- Receiver: release of the base aggregate
 -- ----------------------------------------------------------------------------
-
-function base_complete() : boolean;
-var s : slot_t;
-begin
-  s := slot_of(rx_base);
-  return (rx_held[s][0].present & rx_held[s][1].present)
-       | (rx_held[s][0].present & rx_held[s][0].frag.single)
-       | (rx_held[s][1].present & rx_held[s][1].frag.single);
-end;
 
 procedure release_base();
 var s     : slot_t;
@@ -308,13 +321,16 @@ begin
   rx_base := (rx_base + 1) % SEQS;
 end;
 
--- Releases follow a completion within cycles, so they are taken at once.
+-- Without FULL_WAIT releases follow a completion at once. With it they wait
+-- for the deaggregator, and the release rule takes them one by one.
 procedure release_all();
 begin
   released := false;
-  while rx_synced & base_complete() do
-    release_base();
-    released := true;
+  if !FULL_WAIT then
+    while rx_synced & base_complete() do
+      release_base();
+      released := true;
+    end;
   end;
 end;
 
@@ -395,7 +411,7 @@ end;
 
 ruleset c : channel_t do
   rule "deliver"
-    link[c].count > 0
+    link[c].count > 0 & !waits(link[c].queue[0])
   ==>
   var f : fragment_t;
   begin
@@ -407,7 +423,7 @@ ruleset c : channel_t do
   end;
 
   rule "deliver a duplicate"
-    link[c].count > 0
+    link[c].count > 0 & !waits(link[c].queue[0])
   ==>
   begin
     check(c, link[c].queue[0]);
@@ -428,6 +444,14 @@ end;
 -- ----------------------------------------------------------------------------
 -- Receiver
 -- ----------------------------------------------------------------------------
+
+rule "release"
+  FULL_WAIT & rx_synced & base_complete()
+==>
+begin
+  release_base();
+  released := true;
+end;
 
 -- Any reorder timeout value: the skip may come at any time.
 rule "reorder timeout"

@@ -41,7 +41,8 @@ type
     queue : array [depth_t] of fragment_t;
   end;
 
-  lane_phase_t : enum { idle, header, payload };
+  -- a parked header waits for the base to be released and is not checked
+  lane_phase_t : enum { idle, header, parked, payload };
 
   lane_t : record
     phase : lane_phase_t;
@@ -181,7 +182,7 @@ begin
         end;
       end;
     end;
-    if lane[c].phase = header & lane[c].frag.life = tx_life then
+    if (lane[c].phase = header | lane[c].phase = parked) & lane[c].frag.life = tx_life then
       if behind(lane[c].frag.age) > oldest then
         oldest := behind(lane[c].frag.age);
       end;
@@ -318,7 +319,7 @@ end;
 -- Window check of one lane's header, on the tables as channel 0 left them
 -- ----------------------------------------------------------------------------
 
-procedure check(c : channel_t);
+procedure check(c : channel_t; complete : boolean);
 var f     : fragment_t;
     s     : slot_t;
     ahead : seq_t;
@@ -357,6 +358,9 @@ begin
         base := f.seq;
         take := true;
       end;
+    elsif ahead < 2*WINDOW & complete then
+      wait := true;
+      lane[c].phase := parked;
     end;
   end;
 
@@ -399,12 +403,15 @@ begin
   expired := false;
 end;
 
--- stalled is true when a lane checks this source in this cycle
-procedure release_engine(stalled : boolean);
+-- stalled is true when a lane checks this source in this cycle, and picked
+-- tells whether the engine took the source
+procedure release_engine(stalled : boolean; var picked : boolean);
 var found : boolean;
     b     : slot_t;
 begin
+  picked := false;
   if synced & !stalled & !rel.valid then
+    picked := flush | base_complete() | (expired & slot_done(slot_of(base)));
     b := slot_of(base);
     if flush then
       found := false;
@@ -514,8 +521,11 @@ ruleset take0 : take_t; take1 : take_t; done0 : boolean; done1 : boolean;
     & (!ready | rel.valid)
     & (!expire | (synced & holds_any() & !base_complete() & !expired))
   ==>
-  var stalled : boolean;
-      taken   : boolean;
+  var stalled  : boolean;
+      taken    : boolean;
+      complete : boolean;
+      flushing : boolean;
+      picked   : boolean;
   begin
     -- inputs registered in this cycle
     taken := ready;
@@ -523,17 +533,26 @@ ruleset take0 : take_t; take1 : take_t; done0 : boolean; done1 : boolean;
       expired := true;
     end;
 
-    -- header checks, channel 0 first
-    stalled := (lane[0].phase = header | lane[1].phase = header) & !flush;
+    -- header checks, channel 0 first, on the base as it stood at the edge
+    complete := synced & base_complete();
+    flushing := flush;
+    stalled  := (lane[0].phase = header | lane[1].phase = header) & !flush;
     if lane[0].phase = header then
-      check(0);
+      check(0, complete);
     end;
     if lane[1].phase = header then
-      check(1);
+      check(1, complete);
     end;
 
     -- the register empties at the edge, so it is reloaded in the next cycle
-    release_engine(stalled);
+    release_engine(stalled, picked);
+
+    -- parked lanes are checked again after a release or once a flush starts
+    for c : channel_t do
+      if lane[c].phase = parked & (picked | flushing) then
+        lane[c].phase := header;
+      end;
+    end;
     if taken then
       -- a load in this cycle would have found the register busy
       take_release();
@@ -583,7 +602,10 @@ invariant "a lane's slot is held until its done pulse"
     lane[c].phase = payload -> (table[lane[c].slot][c].present & !table[lane[c].slot][c].done)
   end;
 
--- A lane waits only on a flush or on a slot in the release register, so this
--- also shows that every waiting header gets its decision.
+-- A lane waits on a flush, on a slot in the release register or parked, so
+-- these also show that every waiting header gets its decision.
 liveness "the tracker drains"
   !holds_any() & !rel.valid & !flush;
+
+liveness "a parked lane is checked again"
+  lane[0].phase != parked & lane[1].phase != parked;

@@ -57,6 +57,7 @@ module rx_tracker
   logic [NODES-1:0]    holding;
   logic [NODES-1:0]    complete;
   logic [NODES-1:0]    running;
+  logic [NODES-1:0]    pick;
 
   always_comb begin
     for (int s = 0; s < NODES; s++) begin
@@ -89,10 +90,14 @@ module rx_tracker
   logic [SOURCES-1:0]  synced_table;
   logic [SOURCES-1:0]  flush_table;
   logic [SOURCES-1:0]  holding_table;
+  logic [SOURCES-1:0]  complete_table;
+  logic [SOURCES-1:0]  pick_table;
 
-  assign synced_table  = SOURCES'(synced);
-  assign flush_table   = SOURCES'(flush);
-  assign holding_table = SOURCES'(holding);
+  assign synced_table   = SOURCES'(synced);
+  assign flush_table    = SOURCES'(flush);
+  assign holding_table  = SOURCES'(holding);
+  assign complete_table = SOURCES'(complete);
+  assign pick_table     = SOURCES'(pick);
 
   always_comb begin
     for (int s = 0; s < SOURCES; s++) begin
@@ -108,6 +113,37 @@ module rx_tracker
   end
 
   // --------------------------------------------------------------------------
+  // Parked lanes
+  // --------------------------------------------------------------------------
+
+  // A fragment 8 to 15 ahead of a complete base waits for releases, and its
+  // lane is parked until that source's base is released or a flush starts.
+  // A parked header is not checked and does not stall the release engine,
+  // because otherwise it would hold back the very release it waits for.
+  logic [1:0] parked;
+  logic [1:0] park;
+  logic [1:0] active;
+
+  assign active[0] = chk_valid[0] & !parked[0];
+  assign active[1] = chk_valid[1] & !parked[1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      parked <= '0;
+    end else begin
+      for (int c = 0; c < 2; c++) begin
+        if (!chk_valid[c]) begin
+          parked[c] <= 1'b0;
+        end else if (parked[c]) begin
+          parked[c] <= !pick_table[chk_src[c]] & !flush_table[chk_src[c]];
+        end else begin
+          parked[c] <= park[c];
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Window check, channel 0
   // --------------------------------------------------------------------------
 
@@ -117,10 +153,12 @@ module rx_tracker
   logic [HI_BITS-1:0]   seq_hi0;
   logic [HI_BITS-1:0]   seq_hi0_up;
   logic [HI_BITS-1:0]   seq_hi0_down;
+  logic [HI_BITS-1:0]   seq_hi0_down2;
   logic [2:0]           slot0;
   logic                 lo_at_or_above0;
   logic                 in_window0;
   logic                 late0;
+  logic                 beyond0;
   logic                 synced0;
   logic                 flush0;
   logic                 holding0;
@@ -138,21 +176,25 @@ module rx_tracker
   assign seq_hi0      = chk_seq[0][SEQ_BITS-1:3];
   assign seq_hi0_up   = seq_hi0 + HI_BITS'(1);
   assign seq_hi0_down = seq_hi0 - HI_BITS'(1);
+  assign seq_hi0_down2 = seq_hi0 - HI_BITS'(2);
 
   assign lo_at_or_above0 = slot0 >= base0[2:0];
   assign in_window0      = (seq_hi0 == base0[SEQ_BITS-1:3] & lo_at_or_above0)
                          | (seq_hi0_down == base0[SEQ_BITS-1:3] & !lo_at_or_above0);
   assign late0           = (seq_hi0_up == base0[SEQ_BITS-1:3] & lo_at_or_above0)
                          | (seq_hi0 == base0[SEQ_BITS-1:3] & !lo_at_or_above0);
+  assign beyond0         = (seq_hi0_down == base0[SEQ_BITS-1:3] & lo_at_or_above0)
+                         | (seq_hi0_down2 == base0[SEQ_BITS-1:3] & !lo_at_or_above0);
 
   assign rel_block0 = rel_valid & rel_src == chk_src[0] & rel_slot == slot0;
 
   always_comb begin
-    chk_wait[0]   = 1'b0;
+    chk_wait[0]   = chk_valid[0] & parked[0];
     chk_accept[0] = 1'b0;
     set_base0     = 1'b0;
     start_flush0  = 1'b0;
-    if (chk_valid[0] & src_ok0) begin
+    park[0]       = 1'b0;
+    if (active[0] & src_ok0) begin
       if (flush0) begin
         chk_wait[0] = 1'b1;
       end else if (!synced0) begin
@@ -168,6 +210,9 @@ module rx_tracker
         chk_wait[0]   = holding0 | rel_block0;
         chk_accept[0] = !holding0 & !rel_block0;
         set_base0     = !holding0 & !rel_block0;
+      end else if (beyond0 & complete_table[chk_src[0]]) begin
+        chk_wait[0] = 1'b1;
+        park[0]     = 1'b1;
       end
     end
   end
@@ -185,6 +230,7 @@ module rx_tracker
   logic [HI_BITS-1:0]   seq_hi1;
   logic [HI_BITS-1:0]   seq_hi1_up;
   logic [HI_BITS-1:0]   seq_hi1_down;
+  logic [HI_BITS-1:0]   seq_hi1_down2;
   logic [2:0]           slot1;
   logic                 lo_at_or_above1;
   logic                 lo_at_or_above1_rebased;
@@ -194,6 +240,7 @@ module rx_tracker
   logic                 late1_rebased;
   logic                 in_window1;
   logic                 late1;
+  logic                 beyond1;
   logic                 synced1;
   logic                 flush1;
   logic                 holding1;
@@ -202,7 +249,7 @@ module rx_tracker
   logic                 set_base1;
   logic                 start_flush1;
 
-  assign same_source  = chk_valid[0] & src_ok0 & chk_src[0] == chk_src[1];
+  assign same_source  = active[0] & src_ok0 & chk_src[0] == chk_src[1];
   assign after0       = same_source & set_base0;
   assign base1        = base_table[chk_src[1]];
   assign synced1      = synced_table[chk_src[1]] | after0;
@@ -213,12 +260,15 @@ module rx_tracker
   assign seq_hi1      = chk_seq[1][SEQ_BITS-1:3];
   assign seq_hi1_up   = seq_hi1 + HI_BITS'(1);
   assign seq_hi1_down = seq_hi1 - HI_BITS'(1);
+  assign seq_hi1_down2 = seq_hi1 - HI_BITS'(2);
 
   assign lo_at_or_above1    = slot1 >= base1[2:0];
   assign in_window1_stored  = (seq_hi1 == base1[SEQ_BITS-1:3] & lo_at_or_above1)
                             | (seq_hi1_down == base1[SEQ_BITS-1:3] & !lo_at_or_above1);
   assign late1_stored       = (seq_hi1_up == base1[SEQ_BITS-1:3] & lo_at_or_above1)
                             | (seq_hi1 == base1[SEQ_BITS-1:3] & !lo_at_or_above1);
+  assign beyond1            = (seq_hi1_down == base1[SEQ_BITS-1:3] & lo_at_or_above1)
+                            | (seq_hi1_down2 == base1[SEQ_BITS-1:3] & !lo_at_or_above1);
 
   assign lo_at_or_above1_rebased = slot1 >= slot0;
   assign in_window1_rebased = (seq_hi1 == seq_hi0 & lo_at_or_above1_rebased)
@@ -232,11 +282,12 @@ module rx_tracker
   assign rel_block1 = rel_valid & rel_src == chk_src[1] & rel_slot == slot1;
 
   always_comb begin
-    chk_wait[1]   = 1'b0;
+    chk_wait[1]   = chk_valid[1] & parked[1];
     chk_accept[1] = 1'b0;
     set_base1     = 1'b0;
     start_flush1  = 1'b0;
-    if (chk_valid[1] & src_ok1) begin
+    park[1]       = 1'b0;
+    if (active[1] & src_ok1) begin
       if (flush1) begin
         chk_wait[1] = 1'b1;
       end else if (!synced1) begin
@@ -252,6 +303,11 @@ module rx_tracker
         chk_wait[1]   = holding1 | rel_block1;
         chk_accept[1] = !holding1 & !rel_block1;
         set_base1     = !holding1 & !rel_block1;
+      end else if (beyond1 & complete_table[chk_src[1]]) begin
+        // A re-base by channel 0 in this cycle leaves no complete base, so the
+        // stored base is the right one here.
+        chk_wait[1] = 1'b1;
+        park[1]     = 1'b1;
       end
     end
   end
@@ -278,12 +334,12 @@ module rx_tracker
   // --------------------------------------------------------------------------
 
   // A source checked in this cycle waits one cycle, unless it is flushing,
-  // because then its checks wait and a stall would never end.
+  // because then its checks wait and a stall would never end. A parked lane
+  // does not count as a check.
   logic [NODES-1:0] checked;
   logic [NODES-1:0] discardable;
   logic [NODES-1:0] timed_out;
   logic [NODES-1:0] eligible;
-  logic [NODES-1:0] pick;
   logic [2:0]       flush_slot [NODES];
 
   always_comb begin
@@ -312,8 +368,8 @@ module rx_tracker
         end
       end
 
-      checked[s] = (chk_valid[0] & chk_src[0] == NODE_BITS'(s))
-                 | (chk_valid[1] & chk_src[1] == NODE_BITS'(s));
+      checked[s] = (active[0] & chk_src[0] == NODE_BITS'(s))
+                 | (active[1] & chk_src[1] == NODE_BITS'(s));
 
       eligible[s] = !rel_valid
                   & (flush[s] ? discardable[s] : (complete[s] | timed_out[s]))
@@ -321,13 +377,21 @@ module rx_tracker
     end
   end
 
-  always_comb begin
-    pick = '0;
-    for (int s = NODES - 1; s >= 0; s--) begin
-      if (eligible[s]) begin
-        pick    = '0;
-        pick[s] = 1'b1;
-      end
+  // Round robin. The lowest eligible source above the last one picked wins,
+  // else the lowest eligible source.
+  logic [NODES-1:0]   above_last;
+  logic [2*NODES-1:0] request;
+  logic [2*NODES-1:0] grant;
+
+  assign request = {eligible, eligible & above_last};
+  assign grant   = request & (~request + (2*NODES)'(1));
+  assign pick    = grant[NODES-1:0] | grant[2*NODES-1:NODES];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      above_last <= '0;
+    end else if (|pick) begin
+      above_last <= ~(pick | (pick - NODES'(1)));
     end
   end
 
