@@ -73,7 +73,7 @@ proc tie_locally {master loads name} {
             set tie [odb::dbInst_create $::block [[ord::get_db] findMaster $master] "${name}_$count"]
             $tie setLocation $x $y
             $tie setPlacementStatus PLACED
-            set net [odb::dbNet_create $::block "${name}_$count"]
+            set net [odb::dbNet_create $::block "${name}_net_$count"]
             [$tie findITerm $pin] connect $net
             foreach iterm $group {
                 $iterm connect $net

@@ -45,7 +45,14 @@ module lingcod_agg_tb;
       core_sync2 <= core_sync1;
     end
 
-  wire core_in_reset = !core_sync2;
+  // Outputs are judged only once the bench has asserted the reset, since a
+  // netlist starts from a random state
+  bit core_reset_seen = 1'b0;
+
+  always @(negedge rst_n)
+    core_reset_seen = 1'b1;
+
+  wire core_in_reset = !core_sync2 || !core_reset_seen;
   wire core_next_ok  = core_sync1 && rst_n;
 
   // --------------------------------------------------------------------------
