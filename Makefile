@@ -331,7 +331,7 @@ include tools/equiv.mk
 
 CI_DIR            := build/ci
 SIGNOFF_CONFIG    := signoff/$(DESIGN).toml
-SIGNOFF_CI_CHECKS ?= lock,design,bench
+SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_ACCEPTED  := ^SIGNOFF (PASS|OPEN|PARTIAL)( |$$)
 
 # Each step is a make target, run in this order
