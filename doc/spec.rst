@@ -330,11 +330,21 @@ since it is flat.
 8 Clock structure and scan
 ==========================
 
-``clk`` enters at the middle of the north edge and is carried along the strip
-by a balanced trunk, with leaf trees from its taps. Clock gates
-(``sg13g2_slgcp_1`` behind ``clock_gate``, test enable on ``scan_en``) sit
-next to their registers. Port registers are kept within 300 ps of the mean
-arrival. ``ring_clk`` stays local to the west end.
+``clk`` enters at the middle of the north edge. A root buffer under the pin
+drives a mirrored trunk along the middle of the centre channel to eight taps,
+with repeaters on the long segments, and leaf trees grow from the taps. The
+188 clock gates (``sg13g2_slgcp_1`` behind ``clock_gate``, test enable on
+``scan_en``) are moved to the middle of their registers before the leaf trees
+are built, and the trees behind the gates are built first. Each tap is then
+padded until its mean arrival matches the latest one. Every SRAM has its own
+branch, padded to arrive 1.0 ns ahead of the register mean, which gives the
+read-to-capture paths the early clock of section 9. Port registers are kept
+within 300 ps of the mean arrival.
+
+``ring_clk`` stays local to the west end. Its root buffer is padded to the
+mean arrival of ``clk``, so that the two trees are in phase in scan shift,
+where the tester drives both pins together. The tree is held fixed through
+every later repair.
 
 Full scan uses eight chains of about equal length, stitched by location from
 ``scan_in`` on the west to ``scan_out`` on the east. The ``ring_clk``
@@ -369,3 +379,24 @@ The delay gates (``sg13g2_dlygate4sd1_1``, ``sd2_1``, ``sd3_1``) and
 ``sg13g2_buf_1`` are excluded from the first synthesis on. The kit update
 bans them, and replacing one delay gate would cost four or five changed
 instances in the ECO.
+
+10 Known weaknesses
+===================
+
+The points below were found by the models, the mutant check or reasoning,
+and are not resolved.
+
+* The fragment header has no generation field, so an aggregate sent before a
+  sender restarts its sequence cannot be told from a new one with the same
+  number. The interface specification therefore asks that a node table entry
+  is rewritten only after traffic to that node has stopped (section 4.1 of
+  the interface specification).
+* The page reserve and the progress argument of the receive lanes assume that
+  each channel delivers a source's fragments in order and that an aggregate's
+  two fragments together hold at most 512 payload words.
+* Four mutants of 30 over all modules and two of 20 in control logic survive
+  the testbench: a hold-timer pick in the packer, one bit of a ready-list
+  frame count, a free-map compare in receive lane 0, the page pool's
+  whole-frame free on a drop, the distributor's cut-page compare and one bit
+  of a re-base in the tracker. Each needs a sharper test.
+* The design is 70% above the planned cell count (section 1.1).

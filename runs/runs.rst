@@ -17,4 +17,6 @@ Run         Commit   Stage        WNS (ns) TNS (ns)  Hold (ns) Overflow  DRC   A
 =========== ======== ============ ======== ========= ========= ========= ===== ============ ===========================
 place-01    1125f56  detail place +0.659   0.000     -0.669    n/a       n/a   1.202 cells  placed, ideal clocks;
                                                                                              hold not yet repaired
+route-01    67d3d74  GDS          +0.733   0.000     +0.092    0 short   0     1.374 cells  routed clean, both corners
+                                                                                             met in the flow
 =========== ======== ============ ======== ========= ========= ========= ===== ============ ===========================
