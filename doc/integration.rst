@@ -55,6 +55,25 @@ Scan, shift mode    0 to 10 ns    0 to 10 ns
 5 Hand-off views
 ================
 
-The Makefile builds the GDS, the LEF abstract, Liberty timing models for the
-slow, typical and fast corners, the netlist, the SPEF and the SDC of each
-mode.
+``make final gds views`` writes the views below into ``build/flow/``. They are
+built from the committed sources and are not kept in the repository.
+
+=============================================== ==========================================
+File                                            Content
+=============================================== ==========================================
+``final/lingcod_agg.gds``                       layout, merged with the kit's cell and
+                                                SRAM layouts
+``final/lingcod_agg.def``                       routed database as DEF
+``views/lingcod_agg.lef``                       abstract for placement at the top level
+``views/lingcod_agg_slow.lib``                  timing model, slow corner (1.08 V, 125 C)
+``views/lingcod_agg_fast.lib``                  timing model, fast corner (1.32 V, -40 C)
+``views/lingcod_agg.v``                         netlist without fill cells
+``views/lingcod_agg_slow.spef``,                parasitics by corner
+``views/lingcod_agg_fast.spef``
+``views/lingcod_agg_func.sdc``,                 constraints by mode, as read after the
+``views/lingcod_agg_shift.sdc``                 clock tree
+=============================================== ==========================================
+
+Each timing model is written in a session of its own with one corner loaded,
+from constraints without the driving cells, so that the fast model carries
+the fast clock-to-output. A typical-corner model is not written yet.
