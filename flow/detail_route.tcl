@@ -25,6 +25,10 @@ detailed_route \
 global_route -start_incremental
 read_extracted $build/10_detail_route_first.spef
 
+# Loads and slews on the extracted wires, with the same margins as before
+# routing, because the routed wires of a few long nets exceed the estimate
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
 # Setup repair here would size every cell and reroute thousands of nets,
 # so it runs only where setup fails
 if {[worst_slack -max] < 0.0} {
