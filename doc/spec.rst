@@ -280,9 +280,24 @@ macros 2 x 96,267 = 192,534 um2, 1.093 mm2 in all. The units hold about 8,500
 flops, which at 63.5 um2 a scan flop give 0.54 mm2, and the other 24,000 cells
 about 0.26 mm2. With 0.80 mm2 of standard cells and the macros at 52%
 utilization, the core is (0.80 + 1.093) / 0.52 = 3.64 mm2. At the 5:1 aspect
-ratio that is 4,266 x 853 um. The outline is fixed at RTL freeze from the
-placed design's area. Utilization is (standard cells + macros) / core area of
-the placed design before the clock tree.
+ratio that is 4,266 x 853 um. Utilization is (standard cells + macros) /
+core area of the placed design before the clock tree.
+
+The design came out at 1.21 mm2 of placed standard cells, so the outline was
+fixed at RTL freeze (commit 11c8f94) from that area, as the table below gives.
+
+===================== ===================================
+Item                  Frozen value
+===================== ===================================
+Core                  4,697.76 x 937.44 um (5.01:1)
+Core area             4,403,868 um2
+Die                   4,713.12 x 952.56 um
+Die area              4,489,530 um2
+Utilization, placed   52.3%
+===================== ===================================
+
+The die adds 7.68 um left and right and 7.56 um below and above the core,
+whole tracks and rows.
 
 7.2 Macro rows
 --------------

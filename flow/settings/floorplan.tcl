@@ -10,9 +10,9 @@ set target_utilization     0.52
 set repair_growth          0.05
 set aspect_ratio           5.0
 
-# Core width and height in um once the outline is frozen; empty until then,
-# while the core follows the synthesized area
-set frozen_core            {}
+# Core width and height in um, frozen at RTL freeze from the area of the
+# placed design at 52% utilization and 5:1
+set frozen_core            {4697.76 937.44}
 set site_name              CoreSite
 
 # Die to core: whole horizontal tracks (0.42) and rows below and above,
