@@ -8,6 +8,7 @@ SHELL       := bash
 
 include tools/tools.mk
 include model/model.mk
+include tools/xsim.mk
 
 DESIGN := lingcod_agg
 BUILD  := build/flow

@@ -722,7 +722,16 @@ module rx_deaggregator
   );
 
   always_ff @(posedge output_gclk) begin
-    {m_axis_tlast, m_axis_tkeep, m_axis_tdata} <= held_valid ? held : {emit_last, emit_keep, emit_data};
+    {m_axis_tkeep, m_axis_tdata} <= held_valid ? held[35:0] : {emit_keep, emit_data};
+  end
+
+  // Last is a control output, so it is known from reset on
+  always_ff @(posedge output_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_axis_tlast <= 1'b0;
+    end else begin
+      m_axis_tlast <= held_valid ? held[36] : emit_last;
+    end
   end
 
   always_ff @(posedge held_gclk) begin

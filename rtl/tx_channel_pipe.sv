@@ -48,14 +48,21 @@ module tx_channel_pipe (
     end
   end
 
+  // Last is a control output, so it is reset and loads 0 when no word moves
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_last <= 1'b0;
+    end else if (advance) begin
+      out_last <= skid_valid ? skid_last : (push & in_last);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (advance) begin
       if (skid_valid) begin
         out_data <= skid_data;
-        out_last <= skid_last;
       end else begin
         out_data <= in_data;
-        out_last <= in_last;
       end
     end
     if (push && !advance) begin
