@@ -369,3 +369,59 @@ ci-early: $(BUILD)/6_detail_place.odb
 	@mkdir -p $(CI_DIR)
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def 2>&1 | tee $(CI_DIR)/signoff_early.out
 	@tail -n 1 $(CI_DIR)/signoff_early.out | grep -qE '$(SIGNOFF_ACCEPTED)'
+
+# ----------------------------------------------------------------------------
+# Scan shift simulation
+# ----------------------------------------------------------------------------
+
+SCAN_DIR     := build/scan
+SCAN_BENCH   := tests/scan_shift_tb.sv
+SCAN_NETLIST := $(FINAL)/$(DESIGN).v
+SCAN_REPORT  := $(REPORTS)/scan_chains.rpt
+SCAN_CHAINS  := 8
+
+# One plusarg a chain, +chainN=FLOPS, from the stitching report
+SCAN_LENGTHS  = $(shell awk 'NR > 1 && $$2 ~ /^scan_in/ { printf "+chain%s=%s ", $$1, $$4 }' $(SCAN_REPORT))
+
+# The broken copy ties low the SCD pin of the flop at this place in the
+# netlist, mid-chain
+SCAN_BROKEN     := $(SCAN_DIR)/broken/$(DESIGN).v
+SCAN_BROKEN_FLOP ?= 5000
+
+include tools/scan.mk
+
+# The netlist and the report are taken as they stand, not remade, because
+# the simulation must never start the layout flow. Run make final first.
+define scan_inputs
+	@for file in $(SCAN_NETLIST) $(SCAN_REPORT); do \
+	    test -f $$file || { echo "scan-sim: $$file is missing, run make final"; exit 1; }; \
+	done
+	@test $(words $(SCAN_LENGTHS)) -eq $(SCAN_CHAINS) || \
+	    { echo "scan-sim: $(SCAN_REPORT) lists $(words $(SCAN_LENGTHS)) chains, not $(SCAN_CHAINS)"; exit 1; }
+	@mkdir -p $(SCAN_DIR)
+endef
+
+.PHONY: scan-sim scan-sim-fails
+
+scan-sim:
+	$(scan_inputs)
+	@status=0; $(call scan_sim,$(SCAN_NETLIST),$(SCAN_DIR)/scan_sim.log) || status=$$?; \
+	grep '^scan-sim:' $(SCAN_DIR)/scan_sim.log; \
+	if [ $$status -ne 0 ]; then echo "scan-sim: FAIL, see $(SCAN_DIR)/scan_sim.log"; exit 1; fi
+	@grep -q '^scan-sim: PASS' $(SCAN_DIR)/scan_sim.log
+
+# The same bench on a netlist with one scan connection broken must fail
+scan-sim-fails:
+	$(scan_inputs)
+	@mkdir -p $(dir $(SCAN_BROKEN))
+	@line=$$(grep -n -m $(SCAN_BROKEN_FLOP) '^ *\.SCD(' $(SCAN_NETLIST) | tail -n 1 | cut -d: -f1); \
+	sed "$${line}s/\.SCD(.*),\$$/.SCD(1'b0),/" $(SCAN_NETLIST) > $(SCAN_BROKEN); \
+	echo "scan-sim-fails: SCD tied low at line $$line of $(SCAN_BROKEN)"; \
+	sed -n "$$((line - 3)),$${line}p" $(SCAN_BROKEN)
+	@if cmp -s $(SCAN_NETLIST) $(SCAN_BROKEN); then echo "scan-sim-fails: the copy is unchanged"; exit 1; fi
+	@if $(call scan_sim,$(SCAN_BROKEN),$(SCAN_DIR)/scan_sim_broken.log); then \
+	    echo "scan-sim-fails: the bench passed $(SCAN_BROKEN)"; exit 1; \
+	fi
+	@grep -m 3 '^scan-sim: MISMATCH' $(SCAN_DIR)/scan_sim_broken.log
+	@grep -o 'scan-sim: FAIL.*' $(SCAN_DIR)/scan_sim_broken.log
+	@echo "scan-sim-fails: the bench rejects $(SCAN_BROKEN), as it must"
