@@ -19,4 +19,6 @@ place-01    1125f56  detail place +0.659   0.000     -0.669    n/a       n/a   1
                                                                                              hold not yet repaired
 route-01    67d3d74  GDS          +0.733   0.000     +0.092    0 short   0     1.374 cells  routed clean, both corners
                                                                                              met in the flow
+signoff-01  67d3d74  sign-off     +0.489   0.000     +0.082    0 short   0     1.374 cells  FAIL: electrical (345 fF),
+                                                                                             rtl pairing, record
 =========== ======== ============ ======== ========= ========= ========= ===== ============ ===========================
