@@ -314,7 +314,7 @@ views: $(VIEW_FILES)
 
 # The whole flow from synthesis to GDS and the views, the project's own
 # checks, then sign-off of the base design
-signoff: views clock-report check-cells check-cells-fails check-floorplan
+signoff: gds views clock-report check-cells check-cells-fails check-floorplan scan-sim scan-sim-fails xsim xsim-fails
 	$(SIGNOFF_RUN) signoff/$(DESIGN).toml
 
 clean:
