@@ -21,4 +21,6 @@ route-01    67d3d74  GDS          +0.733   0.000     +0.092    0 short   0     1
                                                                                              met in the flow
 signoff-01  67d3d74  sign-off     +0.489   0.000     +0.082    0 short   0     1.374 cells  FAIL: electrical (345 fF),
                                                                                              rtl pairing, record
+signoff-02  b088965  sign-off     +0.509   0.000     +0.090    0 short   n/a   1.390 cells  PARTIAL: failed checks of
+                                                                                             signoff-01 now pass
 =========== ======== ============ ======== ========= ========= ========= ===== ============ ===========================
