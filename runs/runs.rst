@@ -7,7 +7,9 @@
 Lingcod-AGG runs
 =================
 
-Each run that decided something has a record in this folder. The table lists
+Each run that decided something has a record in this folder. Its pictures
+are drawn by ``make picture`` (place-01 by ``flow/picture.py``), and
+``signoff.csv`` is written by the sign-off command's ``--record``. The table lists
 them in order. Times are slack at the slow corner (1.08 V, 125 C) with 5% OCV
 and the specification's uncertainty. Hold is at the fast corner once the
 clock tree exists, and at the slow corner with ideal clocks before.
