@@ -183,7 +183,12 @@ CELL_GDS        := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_std
                    $(SRAM_DIR)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
 GDS_LAYER_MAP   := $(PLATFORM_DIR)/sg13g2.map
 
-export FAST_LIBS MACRO_FAST_LIBS CELL_GDS GDS_LAYER_MAP
+# Typical corner (1.20 V, 25 C), for the hand-off timing model only
+TYP_LIBS        := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+MACRO_TYP_LIBS  := $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
+                   $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+
+export FAST_LIBS MACRO_FAST_LIBS TYP_LIBS MACRO_TYP_LIBS CELL_GDS GDS_LAYER_MAP
 
 FINAL   := $(BUILD)/final
 VIEWS   := $(BUILD)/views
@@ -271,7 +276,7 @@ check-cells-fails:
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# One session a corner: with both loaded, the fast model would take the
+# One session a corner: with several loaded, the fast model would take the
 # slow corner's delays. The slow session also writes the abstract and the
 # functional constraints, and one more session those of scan shift.
 $(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/11_final.odb flow/views.tcl $(CORNER_FLOW) $(SETTINGS)/routing.tcl
@@ -288,9 +293,10 @@ $(VIEWS)/$(DESIGN).v: $(FINAL)/$(DESIGN).v
 	@mkdir -p $(@D)
 	cp $< $@
 
-VIEW_FILES := $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) \
-              $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc \
-              $(VIEWS)/$(DESIGN).v $(FINAL)/$(DESIGN).gds
+VIEW_CORNERS := slow typ fast
+VIEW_FILES   := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) \
+                $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc \
+                $(VIEWS)/$(DESIGN).v $(FINAL)/$(DESIGN).gds
 
 # ----------------------------------------------------------------------------
 # Targets

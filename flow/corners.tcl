@@ -1,8 +1,9 @@
 # ============================================================================
-# corners.tcl : slow and fast timing views
+# corners.tcl : timing corners and their views
 # ============================================================================
 
-# Slow (1.08 V, 125 C) for setup and hold, fast (1.32 V, -40 C) for hold.
+# Slow (1.08 V, 125 C) for setup and hold, fast (1.32 V, -40 C) for hold,
+# typical (1.20 V, 25 C) only for the hand-off timing model.
 # One corner alone is read plainly, so that its reports and views carry
 # nothing of the other.
 proc corner_libraries {corner} {
@@ -12,6 +13,9 @@ proc corner_libraries {corner} {
         }
         fast {
             return [concat $::env(FAST_LIBS) $::env(MACRO_FAST_LIBS)]
+        }
+        typ {
+            return [concat $::env(TYP_LIBS) $::env(MACRO_TYP_LIBS)]
         }
     }
     error "corners: no corner named $corner"
