@@ -99,12 +99,26 @@ and the counters untouched. An access that the ring frame had already passed
 to the core completes in the core, but its status and read data are lost with
 the frame. Neither reset alone can repeat or lose a later access.
 
-A fragment cut by a core reset is never completed on ``bbN_tx``. The first
-word sent after the reset is the header of a new fragment, and the baseband
-discards the cut fragment when that header arrives. On ``bbN_rx`` each channel
-remembers, outside the core reset, whether the last word it took before the
-reset ended a fragment. If it did not, the channel takes and discards the
-remaining words of the cut fragment up to ``bbN_rx_last`` after the reset.
+Each stream port keeps a flag, outside the core reset, that tells whether
+the last word it moved ended a frame or fragment. The flags are reset only
+while ``rst_n`` and ``ring_rst_n`` are both asserted. After a core reset a
+packet cut by it is finished as follows, before any other transfer on that
+port:
+
+* On ``s_axis`` the rest of the cut frame is taken and discarded up to
+  ``s_axis_tlast``. It is not counted.
+* On ``bbN_rx`` the rest of the cut fragment is taken and discarded up to
+  ``bbN_rx_last``. It is not counted.
+* On ``m_axis`` the cut frame is ended by one beat with ``m_axis_tlast``
+  set and ``m_axis_tkeep`` 4'b1111. Its four bytes are the complement of the
+  FCS that the bytes already sent would need, so the frame fails every FCS
+  check.
+* On ``bbN_tx`` the cut fragment is ended by one word of value 0xFFFFFFFF
+  with ``bbN_tx_last`` set. The fragment then holds fewer words than its
+  header announces, which marks it as cut (section 4.3). Where that word
+  takes the place of header word 1, it announces more payload than any
+  fragment holds, and where it takes the place of the last payload word,
+  the frame that ends there fails its FCS check.
 
 The first cycle after a reset ends behaves like any other: a transfer offered
 on any port in that cycle is handled normally. Because every ready output is
@@ -352,6 +366,14 @@ counted in ``RX_BAD_FCS``. Frames sent are counted in ``RX_FRAMES``, and
 released aggregates in ``RX_AGGREGATES``. A sub-header whose length is below
 64, above 1,522 or past the end of the aggregate ends the aggregate: the rest
 is discarded and counted once in ``RX_BAD_FCS``.
+
+A fragment whose ``bbN_rx_last`` comes before the last payload word that its
+header announces is cut. It is checked and stored like any other fragment,
+so that it still completes its aggregate, but the aggregate is then
+discarded whole when it is released. It counts in ``RX_AGGREGATES`` and once
+in ``RX_BAD_FCS``, and none of its frames leaves on ``m_axis``. A header that
+announces more than 512 payload words counts as announcing 512. Words after
+the announced payload are fill and are discarded.
 
 4.4 Flow control
 ----------------

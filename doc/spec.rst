@@ -106,6 +106,17 @@ two-stage synchronizers (``reset_sync``) in their own domains. In
 register during scan. What a reset of one domain alone does at the ports is
 stated in the interface specification, section 2.2.
 
+Each stream port has a framing flag that is set by a word without its last
+marker and cleared by one with it. The flags sit outside the core reset and are
+reset with the bridge's toggles, only while both resets are asserted, so after
+a core reset alone each port knows whether a packet was cut. An input port then
+discards the rest of the cut packet, and an output port ends it with one extra
+word before anything else leaves: ``m_axis`` with the complement of the FCS
+that the frame would need, from a CRC register kept beside the port, and
+``bbN_tx`` with an all-ones word. The receive lane marks a fragment that ends
+before its announced length as cut in its record, and the deaggregator
+discards that aggregate whole when it is released.
+
 2.3 Modes
 ---------
 
@@ -195,8 +206,8 @@ Cycles 5 and 6 are spare for a second transport stage or a skid.
 
 Each channel stores its fragments in its own 512x64 bank (``rx_bank0``,
 ``rx_bank1``) of 64 pages of 64 bytes, with page links and the free map in
-flops. The fragment records (first page, length, first sub-header position
-and padding count) are kept in the 256x32 two-port macro ``rx_desc`` at
+flops. The fragment records (first page, stored length, first sub-header
+position, padding count and the cut flag) are kept in the 256x32 two-port macro ``rx_desc`` at
 address {source, slot, channel}, which covers 16 sources, 8 slots and 2
 channels exactly. Channel 0 writes on port A and channel 1 on port B, and the
 release path reads on a port that is idle in that cycle.

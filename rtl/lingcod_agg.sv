@@ -227,6 +227,7 @@ module lingcod_agg #(
   ) u_tx (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .link_rst_n         (core_link_rst_n),
     .scan_en            (scan_en),
     .s_axis_tdata       (s_axis_tdata),
     .s_axis_tkeep       (s_axis_tkeep),

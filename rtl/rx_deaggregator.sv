@@ -7,6 +7,7 @@ module rx_deaggregator
 (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            link_rst_n,
   input  logic            scan_en,
 
   // Release from the tracker
@@ -113,7 +114,7 @@ module rx_deaggregator
   prep_state_t prep_state;
   logic [1:0]  prep_present;
   logic        prep_discard;
-  logic [27:0] record [2];
+  logic [28:0] record [2];
   logic        record_gclk;
   logic [1:0]  trailer_issued [2];
   logic [1:0]  trailer_arrived [2];
@@ -123,6 +124,8 @@ module rx_deaggregator
   logic [5:0]  trailer_count [2];
   logic [31:0] trailer_remainder [2];
   logic        cut;
+  logic        truncated;
+  logic        truncated_event;
   logic        join_start;
   logic        join_busy;
   logic        join_match;
@@ -133,9 +136,11 @@ module rx_deaggregator
   assign rel_ready   = (prep_state == PREP_IDLE);
   assign record_read = (prep_state == PREP_RECORD);
 
-  // Record fields: page [5:0], length [15:6], first [25:16], pad [27:26]
+  // Record fields: page [5:0], length [15:6], first [25:16], pad [27:26],
+  // fragment cut short [28]
   assign cut        = (prep_present == 2'b11) && (record[1][25:16] != 10'd0);
   assign tail_bytes = {record[1][24:16], 2'b00} - {9'd0, record[1][27:26]};
+  assign truncated  = (prep_present[0] && record[0][28]) || (prep_present[1] && record[1][28]);
 
   always_comb begin
     trailers_done = 1'b1;
@@ -148,7 +153,10 @@ module rx_deaggregator
     end
   end
 
-  assign join_start = (prep_state == PREP_TRAILER) && trailers_done && cut;
+  // An aggregate with a fragment cut short is discarded whole once its
+  // trailers are in, because its frames cannot be aligned.
+  assign join_start      = (prep_state == PREP_TRAILER) && trailers_done && cut && !truncated;
+  assign truncated_event = (prep_state == PREP_TRAILER) && trailers_done && truncated;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -173,7 +181,7 @@ module rx_deaggregator
         end
         PREP_TRAILER: begin
           if (trailers_done) begin
-            prep_state <= cut ? PREP_JOIN : PREP_READY;
+            prep_state <= (cut && !truncated) ? PREP_JOIN : PREP_READY;
           end
         end
         PREP_JOIN: begin
@@ -198,6 +206,8 @@ module rx_deaggregator
       record_key   <= {rel_src, rel_slot};
       prep_present <= rel_present;
       prep_discard <= rel_discard;
+    end else if (truncated_event) begin
+      prep_discard <= 1'b1;
     end
   end
 
@@ -221,8 +231,8 @@ module rx_deaggregator
   );
 
   always_ff @(posedge record_gclk) begin
-    record[0] <= record0_rdata[27:0];
-    record[1] <= record1_rdata[27:0];
+    record[0] <= record0_rdata[28:0];
+    record[1] <= record1_rdata[28:0];
   end
 
   // Trailer words: bitmap and count, then the cut frame's remainder
@@ -535,6 +545,7 @@ module rx_deaggregator
 
   logic [36:0] held;
   logic        held_valid;
+  logic        truncated_pending;
 
   assign room       = !held_valid;
   assign sub_length = head0[10:0];
@@ -610,6 +621,22 @@ module rx_deaggregator
     end
   end
 
+  // A discarded aggregate's count waits for a cycle without a bad frame
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      truncated_pending <= 1'b0;
+    end else if (truncated_event) begin
+      truncated_pending <= 1'b1;
+    end else if (!bad_frame) begin
+      truncated_pending <= 1'b0;
+    end
+  end
+
+  // Discards are at least four cycles apart and bad frames at most two in a
+  // row, so no count is lost.
+  truncated_counted : assert property (@(posedge clk)
+    truncated_event |-> !truncated_pending);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       parse_active <= 1'b0;
@@ -618,7 +645,7 @@ module rx_deaggregator
       bad_event    <= 1'b0;
     end else begin
       frame_event <= frame_done;
-      bad_event   <= bad_frame;
+      bad_event   <= bad_frame | truncated_pending;
       if (parser_take) begin
         parse_active <= 1'b1;
         mode         <= SUBHEADER;
@@ -685,8 +712,12 @@ module rx_deaggregator
   logic output_gclk;
   logic held_gclk;
 
+  logic        resync;
+  logic        port_in_frame;
+  logic [31:0] port_crc;
+
   assign taken       = m_axis_tvalid & m_axis_tready;
-  assign output_load = held_valid ? taken : (emit & (!m_axis_tvalid | taken));
+  assign output_load = held_valid ? taken : ((emit & (!m_axis_tvalid | taken)) | (resync & port_in_frame));
   assign held_load   = !held_valid & emit & m_axis_tvalid & !taken;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -721,8 +752,16 @@ module rx_deaggregator
     .gclk    (held_gclk)
   );
 
+  // In the first cycle after a reset the parser is idle and the skid entry
+  // empty, so resync alone selects the beat that ends a cut frame.
   always_ff @(posedge output_gclk) begin
-    {m_axis_tkeep, m_axis_tdata} <= held_valid ? held[35:0] : {emit_keep, emit_data};
+    if (held_valid) begin
+      {m_axis_tkeep, m_axis_tdata} <= held[35:0];
+    end else if (resync) begin
+      {m_axis_tkeep, m_axis_tdata} <= {4'hF, port_crc};
+    end else begin
+      {m_axis_tkeep, m_axis_tdata} <= {emit_keep, emit_data};
+    end
   end
 
   // Last is a control output, so it is known from reset on
@@ -730,12 +769,60 @@ module rx_deaggregator
     if (!rst_n) begin
       m_axis_tlast <= 1'b0;
     end else begin
-      m_axis_tlast <= held_valid ? held[36] : emit_last;
+      m_axis_tlast <= held_valid ? held[36] : (emit_last | resync);
     end
   end
 
   always_ff @(posedge held_gclk) begin
     held <= {emit_last, emit_keep, emit_data};
+  end
+
+  // --------------------------------------------------------------------------
+  // Port framing across a core reset
+  // --------------------------------------------------------------------------
+
+  // The flag and the CRC of the frame's bytes taken so far stay out of the
+  // core reset. A frame that the reset cut is ended by one beat that holds
+  // the complement of its FCS, which is the CRC register itself.
+  logic [31:0] port_crc_in;
+  logic [31:0] port_crc_next;
+  logic        port_crc_gclk;
+
+  always_ff @(posedge clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      port_in_frame <= 1'b0;
+    end else if (taken) begin
+      port_in_frame <= !m_axis_tlast;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resync <= 1'b1;
+    end else begin
+      resync <= 1'b0;
+    end
+  end
+
+  // Every beat before a cut is a full one
+  assign port_crc_in = port_in_frame ? port_crc : 32'hFFFF_FFFF;
+
+  rx_crc32 port_crc_unit (
+    .crc_in   (port_crc_in),
+    .data     (m_axis_tdata),
+    .bytes_m1 (2'd3),
+    .crc_out  (port_crc_next)
+  );
+
+  clock_gate port_crc_gate (
+    .clk     (clk),
+    .enable  (taken),
+    .test_en (scan_en),
+    .gclk    (port_crc_gclk)
+  );
+
+  always_ff @(posedge port_crc_gclk) begin
+    port_crc <= port_crc_next;
   end
 
 endmodule

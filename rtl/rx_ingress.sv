@@ -607,10 +607,15 @@ module rx_ingress
     end
   end
 
+  // A fragment that ended before its announced payload is marked as cut
+  logic fragment_cut;
+
+  assign fragment_cut = word_index != length;
+
   always_ff @(posedge clk) begin
     if (record_load) begin
       record_addr <= {header_src, header_seq[2:0], CHANNEL};
-      record_data <= {4'd0, header_pad, header_first, word_index, first_page};
+      record_data <= {3'd0, fragment_cut, header_pad, header_first, word_index, first_page};
     end
     desc_addr <= record_read ? {record_key, CHANNEL} : record_addr;
     if (record_write) begin

@@ -231,6 +231,7 @@ module rx_path #(
   rx_deaggregator u_deaggregator (
     .clk             (clk),
     .rst_n           (rst_n),
+    .link_rst_n      (link_rst_n),
     .scan_en         (scan_en),
     .rel_valid       (rel_valid),
     .rel_ready       (rel_ready),

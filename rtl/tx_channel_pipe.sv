@@ -5,6 +5,7 @@
 module tx_channel_pipe (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        link_rst_n,
 
   // From the distributor
   input  logic        in_valid,
@@ -28,6 +29,39 @@ module tx_channel_pipe (
   logic        push;
   logic        advance;
 
+  // --------------------------------------------------------------------------
+  // Port framing across a core reset
+  // --------------------------------------------------------------------------
+
+  // The flag stays out of the core reset. In the first cycle after a core
+  // reset a fragment that the reset cut is ended with an all-ones last
+  // word, and the distributor waits until that word has been taken.
+  logic port_in_fragment;
+  logic resync;
+  logic end_cut;
+
+  always_ff @(posedge clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      port_in_fragment <= 1'b0;
+    end else if (out_valid && bb_tx_ready) begin
+      port_in_fragment <= !out_last;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resync <= 1'b1;
+    end else begin
+      resync <= resync && port_in_fragment;
+    end
+  end
+
+  assign end_cut = resync && !out_valid && port_in_fragment;
+
+  // --------------------------------------------------------------------------
+  // Output and skid registers
+  // --------------------------------------------------------------------------
+
   // The port's ready only enables the output and skid registers, next to the
   // pins. The distributor sees a registered ready, and the skid register
   // takes the word that it sends in the cycle the port stalls.
@@ -40,7 +74,7 @@ module tx_channel_pipe (
       skid_valid <= 1'b0;
     end else begin
       if (advance) begin
-        out_valid  <= skid_valid || push;
+        out_valid  <= skid_valid || push || end_cut;
         skid_valid <= 1'b0;
       end else if (push) begin
         skid_valid <= 1'b1;
@@ -53,13 +87,15 @@ module tx_channel_pipe (
     if (!rst_n) begin
       out_last <= 1'b0;
     end else if (advance) begin
-      out_last <= skid_valid ? skid_last : (push & in_last);
+      out_last <= skid_valid ? skid_last : ((push & in_last) | end_cut);
     end
   end
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      if (skid_valid) begin
+      if (end_cut) begin
+        out_data <= 32'hFFFF_FFFF;
+      end else if (skid_valid) begin
         out_data <= skid_data;
       end else begin
         out_data <= in_data;
@@ -71,7 +107,7 @@ module tx_channel_pipe (
     end
   end
 
-  assign in_ready    = !skid_valid;
+  assign in_ready    = !skid_valid && !resync;
   assign bb_tx_data  = out_data;
   assign bb_tx_last  = out_last;
   assign bb_tx_valid = out_valid;

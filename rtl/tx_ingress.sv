@@ -7,6 +7,7 @@ module tx_ingress
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     link_rst_n,
   input  logic                     scan_en,
 
   // Ethernet in
@@ -76,6 +77,7 @@ module tx_ingress
   // Input register
   // --------------------------------------------------------------------------
 
+  logic        in_taken;
   logic        in_valid;
   logic [31:0] in_data;
   logic [3:0]  in_keep;
@@ -84,10 +86,10 @@ module tx_ingress
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s_axis_tready <= 1'b0;
-      in_valid      <= 1'b0;
+      in_taken      <= 1'b0;
     end else begin
       s_axis_tready <= 1'b1;
-      in_valid      <= s_axis_tvalid && s_axis_tready;
+      in_taken      <= s_axis_tvalid && s_axis_tready;
     end
   end
 
@@ -96,6 +98,36 @@ module tx_ingress
     in_keep <= s_axis_tkeep;
     in_last <= s_axis_tlast;
   end
+
+  // --------------------------------------------------------------------------
+  // Port framing across a core reset
+  // --------------------------------------------------------------------------
+
+  // The flag stays out of the core reset. The discard flag loads it in the
+  // first cycle after a core reset, while ready is still low, and then drops
+  // the rest of a frame that the reset cut.
+  logic port_in_frame;
+  logic discard;
+
+  always_ff @(posedge clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      port_in_frame <= 1'b0;
+    end else if (s_axis_tvalid && s_axis_tready) begin
+      port_in_frame <= !s_axis_tlast;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      discard <= 1'b1;
+    end else if (!s_axis_tready) begin
+      discard <= port_in_frame;
+    end else if (in_taken && in_last) begin
+      discard <= 1'b0;
+    end
+  end
+
+  assign in_valid = in_taken && !discard;
 
   // --------------------------------------------------------------------------
   // Beat position and frame state

@@ -9,6 +9,7 @@ module tx_path
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                link_rst_n,
   input  logic                scan_en,
 
   // Ethernet in
@@ -132,6 +133,7 @@ module tx_path
   tx_ingress u_ingress (
     .clk                (clk),
     .rst_n              (rst_n),
+    .link_rst_n         (link_rst_n),
     .scan_en            (scan_en),
     .s_axis_tdata       (s_axis_tdata),
     .s_axis_tkeep       (s_axis_tkeep),
@@ -432,6 +434,7 @@ module tx_path
   tx_channel_pipe u_channel0 (
     .clk         (clk),
     .rst_n       (rst_n),
+    .link_rst_n  (link_rst_n),
     .in_valid    (ch_valid[0]),
     .in_ready    (ch_ready[0]),
     .in_data     (ch_data[0]),
@@ -445,6 +448,7 @@ module tx_path
   tx_channel_pipe u_channel1 (
     .clk         (clk),
     .rst_n       (rst_n),
+    .link_rst_n  (link_rst_n),
     .in_valid    (ch_valid[1]),
     .in_ready    (ch_ready[1]),
     .in_data     (ch_data[1]),
