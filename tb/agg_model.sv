@@ -251,6 +251,23 @@ package agg_model;
     return p;
   endfunction
 
+  // Word that ends a packet cut by a core reset, on the ports the design drives
+  localparam int        CUT_END_NONE     = 0;
+  localparam int        CUT_END_FCS      = 1;
+  localparam int        CUT_END_ONES     = 2;
+  localparam bit [31:0] CUT_FRAGMENT_END = 32'hFFFF_FFFF;
+
+  // The complement of the FCS that the frame's bytes so far would need
+  function automatic bit [31:0] cut_end_word(int kind, stream_packet p);
+    byte unsigned data[$];
+    if (kind == CUT_END_ONES)
+      return CUT_FRAGMENT_END;
+    foreach (p.words[i])
+      for (int b = 0; b < 4; b++)
+        data.push_back(p.words[i][8*b +: 8]);
+    return ~crc32(data, 0, data.size());
+  endfunction
+
   typedef enum int { EVENT_HEADER, EVENT_END } event_kind_t;
 
   class stream_event;
@@ -669,11 +686,14 @@ package agg_model;
   endclass
 
   class agg_record;
+    int        src;
     int        dst;
     int        prio;
     int        seq;
     bit        restart;
     int        single_channel;
+    int        b0;
+    int        b1;
     int        bytes;
     int        l0;
     int        fill0;
@@ -942,7 +962,10 @@ package agg_model;
       end
 
       // Sub-headers, frames and padding
+      r.src            = h.src;
       r.dst            = node;
+      r.b0             = b0;
+      r.b1             = b1;
       r.prio           = h.prio;
       r.seq            = h.seq;
       r.restart        = h.restart;
@@ -1005,7 +1028,8 @@ package agg_model;
         end
         if (rebuilt.frames.size() > regs.frame_limit())
           fail($sformatf("%s: %0d frames, frame limit %0d", where, rebuilt.frames.size(), regs.frame_limit()));
-        if (4 * total > regs.byte_limit())
+        // A lone frame above the byte limit opens an aggregate of its own
+        if (4 * total > regs.byte_limit() && rebuilt.frames.size() > 1)
           fail($sformatf("%s: %0d bytes, byte limit %0d", where, 4 * total, regs.byte_limit()));
         if (single_channel < 0) begin
           expect_equal(h0.first, h0.length == 0 ? 0 : rebuilt.first_header(0, h0.length), {where, ": channel 0 first"});
@@ -1034,6 +1058,7 @@ package agg_model;
     int        offset;
     int        length;
     bit        done;
+    bit        cut;
     bit [31:0] payload[$];
   endclass
 
@@ -1083,6 +1108,10 @@ package agg_model;
     int aggregates;
     bit verbose;
 
+    // Sequence numbers released and skipped, for the directed tests
+    int released [SOURCES][$];
+    int skipped  [SOURCES][$];
+
     function new(reg_model r);
       regs = r;
       for (int s = 0; s < SOURCES; s++)
@@ -1094,6 +1123,8 @@ package agg_model;
       for (int s = 0; s < SOURCES; s++) begin
         win[s].clear();
         expected[s].delete();
+        released[s].delete();
+        skipped[s].delete();
       end
       current[0] = null;
       current[1] = null;
@@ -1176,22 +1207,30 @@ package agg_model;
         bit b_done = 0;
         bit a_single = 0;
         bit b_single = 0;
+        bit a_cut = 0;
+        bit b_cut = 0;
+        bit cut;
         bit [31:0] words[$];
         // Handles are tested on their own lines because one simulator evaluates
         // every operand of && even after a null
         if (a != null) begin
           a_done = a.done;
           a_single = a.single;
+          a_cut = a.cut;
         end
         if (b != null) begin
           b_done = b.done;
           b_single = b.single;
+          b_cut = b.cut;
         end
         if (a_done && a_single) begin
           words = a.payload;
+          cut = a_cut;
         end else if (b_done && b_single) begin
           words = b.payload;
+          cut = b_cut;
         end else if (a_done && b_done) begin
+          cut = a_cut || b_cut;
           if (b.offset < a.offset) begin
             words = b.payload;
             foreach (a.payload[i]) words.push_back(a.payload[i]);
@@ -1205,7 +1244,12 @@ package agg_model;
           $display("model: release src %0d seq %0d at %0d", src, w.base, cycle);
         w.slot[k] = null;
         w.slot[k + 1] = null;
-        deaggregate(src, words);
+        released[src].push_back(w.base);
+        if (cut) begin
+          aggregates++;
+          bad_fcs++;
+        end else
+          deaggregate(src, words);
         advance_base(src, cycle);
       end
     endfunction
@@ -1245,6 +1289,7 @@ package agg_model;
             $display("model: timeout src %0d seq %0d at %0d", s, w.base, fire);
           w.slot[k] = null;
           w.slot[k + 1] = null;
+          skipped[s].push_back(w.base);
           timeouts++;
           w.last_skip = fire;
           advance_base(s, fire);
@@ -1314,8 +1359,9 @@ package agg_model;
         f.channel = channel;
         f.single  = h.single;
         f.offset  = h.offset;
-        f.length  = h.length;
+        f.length  = (h.length > 512) ? 512 : h.length;
         f.done    = 0;
+        f.cut     = 0;
         w.slot[2 * (h.seq % 8) + channel] = f;
         current[channel] = f;
       end
@@ -1338,6 +1384,9 @@ package agg_model;
         if (w.slot[2 * (f.seq % 8) + channel] == f) begin
           for (int i = 0; i < f.length && 2 + i < p.words.size(); i++)
             f.payload.push_back(p.words[2 + i]);
+          // A fragment that ends before its announced payload still completes
+          // its aggregate, which is then discarded whole
+          f.cut = p.words.size() < 2 + f.length;
           f.done = 1;
           try_release(f.src, cycle);
         end

@@ -11,7 +11,8 @@ module agg_stream_monitor #(
   parameter bit    KEEP         = 1'b0,   // AXI4-Stream byte enables
   parameter bit    NO_BUBBLE    = 1'b0,   // no idle cycle inside a packet while ready is high
   parameter bit    EVENTS       = 1'b0,   // header and end events for the receive model
-  parameter bit    CUT_RESUMES  = 1'b0    // the source finishes a packet cut by a core reset
+  parameter bit    CUT_RESUMES  = 1'b0,   // the source finishes a packet cut by a core reset
+  parameter int    CUT_END      = 0       // word that the design sends to end a packet cut by a core reset
 ) (
   input  logic        clk,
   input  logic        in_reset,
@@ -26,6 +27,7 @@ module agg_stream_monitor #(
   import agg_model::*;
 
   stream_packet packets[$];
+  stream_packet cut_packets[$];
   stream_event  events[$];
   longint       beats;
   longint       busy_since = -1;
@@ -42,6 +44,7 @@ module agg_stream_monitor #(
   logic         last_before;
   bit           after_reset;
   bit           discarding;
+  stream_packet cut;
 
   function automatic void add_event(event_kind_t kind, stream_packet p);
     stream_event e = new;
@@ -53,6 +56,9 @@ module agg_stream_monitor #(
   endfunction
 
   always @(posedge clk) begin
+    bit        hold;
+    bit [31:0] want;
+
     if (in_reset) begin
       if (DUT_VALID && valid === 1'b1)
         fail($sformatf("%s: valid high during core reset", NAME));
@@ -61,6 +67,9 @@ module agg_stream_monitor #(
       if (open && CUT_RESUMES)
         if (current.words.size() > 0)
           discarding = 1;
+      if (open && CUT_END != CUT_END_NONE)
+        if (current.words.size() > 0)
+          cut = current;
       open         = 0;
       current      = null;
       busy_since   = -1;
@@ -85,11 +94,32 @@ module agg_stream_monitor #(
         fail($sformatf("%s: ready low outside reset", NAME));
       after_reset = 0;
 
+      // End word of a packet cut by the reset, before any other transfer
+      hold = 0;
+      if (cut != null) begin
+        hold = 1;
+        if (valid === 1'b1 && ready === 1'b1) begin
+          want = cut_end_word(CUT_END, cut);
+          if (data === want && last === 1'b1 && (!KEEP || keep === 4'b1111)) begin
+            beats++;
+            cut.words.push_back(data);
+            cut.done      = cycle;
+            cut.last_keep = keep;
+            cut_packets.push_back(cut);
+          end else begin
+            fail($sformatf("%s: packet cut by the core reset after %0d words continues with data 0x%08h last %0b%s, expected the end word 0x%08h with last",
+                           NAME, cut.words.size(), data, last, KEEP ? $sformatf(" keep 0x%0h", keep) : "", want));
+            hold = 0;
+          end
+          cut = null;
+        end
+      end
+
       // Rest of a packet cut by the reset, which the design discards
       if (discarding) begin
         if (valid === 1'b1 && ready === 1'b1 && last === 1'b1)
           discarding = 0;
-      end else begin
+      end else if (!hold) begin
         if (NO_BUBBLE && moved_inside && ready_before === 1'b1 && ready === 1'b1 && valid !== 1'b1)
           fail($sformatf("%s: idle cycle inside a frame while ready is high", NAME));
 

@@ -19,6 +19,7 @@ module agg_stream_source #(
 
   stream_packet queue[$];
   int           valid_percent = 100;
+  bit           hold_in_reset;    // keep offering through a core reset, as a neighbour that is not reset
   agg_random    rnd;
   stream_packet current;
   int           index;
@@ -43,9 +44,11 @@ module agg_stream_source #(
 
   always @(posedge clk) begin
     bit offer;
+    bit stopped;
 
     // Word taken, or packet cut by a core reset
-    if (in_reset) begin
+    stopped = in_reset && !hold_in_reset;
+    if (stopped) begin
       if (current != null && index > 0 && !RESUME_CUT) begin
         current = null;
         aborted++;
@@ -61,9 +64,9 @@ module agg_stream_source #(
       current = queue.pop_front();
       index = 0;
     end
-    if (!next_ok || current == null) begin
+    if ((!next_ok && !hold_in_reset) || current == null) begin
       valid <= 1'b0;
-    end else if (!(valid && !ready && !in_reset)) begin
+    end else if (!(valid && !ready && !stopped)) begin
       offer = (rnd == null) ? valid_percent > 0 : rnd.chance(valid_percent);
       valid <= offer;
       data  <= current.words[index];

@@ -17,6 +17,8 @@ module lingcod_agg_tb;
   int     seed            = 1;
   real    period_ns       = 8.333;
   longint watchdog_cycles = 200000;
+  longint test_start;
+  string  current_test;
   bit     started;
 
   // --------------------------------------------------------------------------
@@ -158,15 +160,15 @@ module lingcod_agg_tb;
   assign bb1_rx_valid = loopback ? bb1_tx_valid : peer1_valid;
   assign bb1_tx_ready = loopback ? bb1_rx_ready : sink1_ready;
 
-  agg_stream_source eth_in (
+  agg_stream_source #(.RESUME_CUT (1'b1)) eth_in (
     .clk (clk), .in_reset (core_in_reset), .next_ok (core_next_ok),
     .data (s_axis_tdata), .keep (s_axis_tkeep), .last (s_axis_tlast), .valid (s_axis_tvalid),
     .ready (s_axis_tready)
   );
 
-  agg_stream_sink eth_out (.clk (clk), .ready (m_axis_tready));
-  agg_stream_sink tx0_sink (.clk (clk), .ready (sink0_ready));
-  agg_stream_sink tx1_sink (.clk (clk), .ready (sink1_ready));
+  agg_stream_sink eth_out (.clk (clk), .valid (m_axis_tvalid), .last (m_axis_tlast), .ready (m_axis_tready));
+  agg_stream_sink tx0_sink (.clk (clk), .valid (bb0_tx_valid), .last (bb0_tx_last), .ready (sink0_ready));
+  agg_stream_sink tx1_sink (.clk (clk), .valid (bb1_tx_valid), .last (bb1_tx_last), .ready (sink1_ready));
 
   agg_stream_source #(.RESUME_CUT (1'b1)) peer0 (
     .clk (clk), .in_reset (core_in_reset), .next_ok (core_next_ok),
@@ -181,24 +183,24 @@ module lingcod_agg_tb;
   );
 
   agg_stream_monitor #(.NAME ("s_axis"), .DUT_VALID (1'b0), .DUT_READY (1'b1), .READY_ALWAYS (1'b1),
-                       .KEEP (1'b1)) s_axis_mon (
+                       .KEEP (1'b1), .CUT_RESUMES (1'b1)) s_axis_mon (
     .clk (clk), .in_reset (core_in_reset), .cycle (cycle),
     .data (s_axis_tdata), .keep (s_axis_tkeep), .last (s_axis_tlast), .valid (s_axis_tvalid),
     .ready (s_axis_tready)
   );
 
-  agg_stream_monitor #(.NAME ("m_axis"), .KEEP (1'b1), .NO_BUBBLE (1'b1)) m_axis_mon (
+  agg_stream_monitor #(.NAME ("m_axis"), .KEEP (1'b1), .NO_BUBBLE (1'b1), .CUT_END (CUT_END_FCS)) m_axis_mon (
     .clk (clk), .in_reset (core_in_reset), .cycle (cycle),
     .data (m_axis_tdata), .keep (m_axis_tkeep), .last (m_axis_tlast), .valid (m_axis_tvalid),
     .ready (m_axis_tready)
   );
 
-  agg_stream_monitor #(.NAME ("bb0_tx"), .CHANNEL (0)) bb0_tx_mon (
+  agg_stream_monitor #(.NAME ("bb0_tx"), .CHANNEL (0), .CUT_END (CUT_END_ONES)) bb0_tx_mon (
     .clk (clk), .in_reset (core_in_reset), .cycle (cycle),
     .data (bb0_tx_data), .keep (4'hF), .last (bb0_tx_last), .valid (bb0_tx_valid), .ready (bb0_tx_ready)
   );
 
-  agg_stream_monitor #(.NAME ("bb1_tx"), .CHANNEL (1)) bb1_tx_mon (
+  agg_stream_monitor #(.NAME ("bb1_tx"), .CHANNEL (1), .CUT_END (CUT_END_ONES)) bb1_tx_mon (
     .clk (clk), .in_reset (core_in_reset), .cycle (cycle),
     .data (bb1_tx_data), .keep (4'hF), .last (bb1_tx_last), .valid (bb1_tx_valid), .ready (bb1_tx_ready)
   );
@@ -406,9 +408,9 @@ module lingcod_agg_tb;
 
   initial begin
     wait (started);
-    while (cycle < watchdog_cycles)
+    while (cycle - test_start < watchdog_cycles)
       @(posedge clk);
-    fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
+    fail($sformatf("watchdog: test %s still running after %0d cycles", current_test, watchdog_cycles));
     finish_run();
   end
 
@@ -646,6 +648,12 @@ module lingcod_agg_tb;
       fail($sformatf("%0d frames dropped for lack of buffer", tx.skipped));
     if (tx.waiting[0].size() + tx.waiting[1].size() > 0)
       fail($sformatf("%0d transmit fragments without a partner", tx.waiting[0].size() + tx.waiting[1].size()));
+    if (m_axis_mon.cut != null)
+      fail("m_axis: frame cut by the core reset was never ended");
+    if (bb0_tx_mon.cut != null)
+      fail("bb0_tx: fragment cut by the core reset was never ended");
+    if (bb1_tx_mon.cut != null)
+      fail("bb1_tx: fragment cut by the core reset was never ended");
     for (int k = 0; k < COUNTERS; k++) begin
       reg_read(REG_COUNT_BASE + k, value);
       expect_equal(value, 32'(model_count(k) - count_base[k]), $sformatf("COUNT_%0d", k));
@@ -2135,6 +2143,765 @@ module lingcod_agg_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Common steps of the directed review cases
+  // --------------------------------------------------------------------------
+
+  // A counter worked out by hand, against the design and against the model
+  task automatic expect_count(int k, longint want, string what);
+    bit [31:0] value;
+    reg_read(REG_COUNT_BASE + k, value);
+    expect_equal(value, want, $sformatf("%s: COUNT_%0d in the design", what, k));
+    expect_equal(model_count(k) - count_base[k], want, $sformatf("%s: COUNT_%0d in the model", what, k));
+  endtask
+
+  function automatic void expect_list(int got[$], int want[$], string what);
+    string text_got = "";
+    string text_want = "";
+    bit differ = got.size() != want.size();
+    foreach (got[i])
+      text_got = {text_got, $sformatf(" %0d", got[i])};
+    foreach (want[i]) begin
+      text_want = {text_want, $sformatf(" %0d", want[i])};
+      if (i < got.size())
+        if (got[i] != want[i])
+          differ = 1;
+    end
+    if (differ)
+      fail($sformatf("%s:%s, expected%s", what, text_got, text_want));
+  endfunction
+
+  function automatic void push_pair(fragment f0, fragment f1, int delay1 = 0);
+    if (f0 != null)
+      rx_plan[0].push_back(forced(f0));
+    if (f1 != null)
+      rx_plan[1].push_back(forced(f1, delay1));
+  endfunction
+
+  task automatic wait_peers_idle();
+    wait_plan(0);
+    while (!peer0.idle() || !peer1.idle())
+      @(posedge clk);
+  endtask
+
+  // Accepted frames must leave on bbN_tx within the limit
+  task automatic wait_sent(int limit, string what);
+    longint since = cycle;
+    while (tx.outstanding() > 0 && cycle - since < limit)
+      @(posedge clk);
+    if (tx.outstanding() > 0)
+      fail($sformatf("%s: %0d accepted frames not sent after %0d cycles", what, tx.outstanding(), limit));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Window resume after a timeout and after lost aggregates
+  // --------------------------------------------------------------------------
+
+  task automatic test_window_resume();
+    peer_node s = new(4, 100, 200, 200);
+    fragment  f0;
+    fragment  f1;
+    int       want[$];
+    longint   opened;
+
+    watchdog_cycles = 60000;
+    configure(2, 2048, 31, 4, 64);
+
+    // Base 100 loses its channel 1 half, 101 to 107 whole, 108 to 119 beyond the window
+    s.send(small_aggregate(4), regs.node_id[3:0], 0, f0, f1);
+    push_pair(f0, null);
+    for (int i = 101; i <= 119; i++) begin
+      s.send(small_aggregate(4), regs.node_id[3:0], 0, f0, f1);
+      push_pair(f0, f1);
+    end
+    while (bb0_rx_mon.packets.size() == 0)
+      @(posedge clk);
+    opened = bb0_rx_mon.packets[0].second;
+    wait_peers_idle();
+    wait_cycles(20);
+    expect_count(COUNT_RX_REJECTED, 24, "window_resume: 108 to 119 before the timeout");
+    expect_count(COUNT_RX_TIMEOUTS, 0, "window_resume: before the timeout");
+    expect_count(COUNT_RX_AGGREGATES, 0, "window_resume: before the timeout");
+    if (cycle >= opened + 16 * 64)
+      fail("window_resume: the checks before the timeout ran after it");
+
+    // Timeout skips 100 and releases 101 to 107
+    wait_quiet(200, 5000);
+    for (int i = 101; i <= 107; i++)
+      want.push_back(i);
+    expect_list(rx.released[4], want, "window_resume: released after the timeout");
+    expect_list(rx.skipped[4], '{100}, "window_resume: skipped");
+    expect_count(COUNT_RX_TIMEOUTS, 1, "window_resume: after the timeout");
+    expect_count(COUNT_RX_AGGREGATES, 7, "window_resume: after the timeout");
+
+    // The sender goes on with 120, no restart flag
+    for (int i = 120; i <= 127; i++) begin
+      s.send(small_aggregate(4), regs.node_id[3:0], 0, f0, f1);
+      push_pair(f0, f1);
+      want.push_back(i);
+    end
+    wait_quiet(200, 10000);
+    expect_list(rx.released[4], want, "window_resume: released after 120");
+
+    // Eight whole aggregates lost, then 136 on
+    repeat (8)
+      s.send(small_aggregate(4), regs.node_id[3:0], 0, f0, f1);
+    for (int i = 136; i <= 143; i++) begin
+      s.send(small_aggregate(4), regs.node_id[3:0], 0, f0, f1);
+      push_pair(f0, f1);
+      want.push_back(i);
+    end
+    wait_quiet(200, 10000);
+    expect_list(rx.released[4], want, "window_resume: released after eight lost aggregates");
+    expect_list(rx.skipped[4], '{100}, "window_resume: skipped at the end");
+    expect_count(COUNT_RX_REJECTED, 24, "window_resume: at the end");
+    expect_count(COUNT_RX_TIMEOUTS, 1, "window_resume: at the end");
+    expect_count(COUNT_RX_FRAGMENTS, 1 + 2 * 7 + 2 * 16, "window_resume: at the end");
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Two sources with one destination field
+  // --------------------------------------------------------------------------
+
+  task automatic test_two_sources();
+    peer_node p = new(3, 500, 300, 100);
+    peer_node q = new(7, 20, 120, 380);
+    int       ids [2] = '{13, 6};
+    int       tag_node [int];
+    int       marker;
+
+    watchdog_cycles = 90000;
+    configure(ids[0], 2048, 31, 2, 16'h0100);
+    program_node(3, node_mac(3), 200, 250);
+    program_node(11, node_mac(11), 90, 400);
+
+    // Both sources on both channels, in crossed order, slots 4 apart modulo 8
+    for (int i = 0; i < 16; i++) begin
+      fragment p0;
+      fragment p1;
+      fragment q0;
+      fragment q1;
+      p.send(peer_aggregate(2, p.src), 3, rnd.range(0, 1), p0, p1);
+      q.send(peer_aggregate(2, q.src), 3, rnd.range(0, 1), q0, q1);
+      if (i % 2 == 0) begin
+        rx_plan[0].push_back(p0);
+        rx_plan[0].push_back(q0);
+        rx_plan[1].push_back(q1);
+        rx_plan[1].push_back(p1);
+      end else begin
+        rx_plan[0].push_back(q0);
+        rx_plan[0].push_back(p0);
+        rx_plan[1].push_back(p1);
+        rx_plan[1].push_back(q1);
+      end
+      wait_plan(4);
+    end
+    wait_quiet(200, 40000);
+    expect_equal(rx.released[3].size(), 16, "two_sources: aggregates released for source 3");
+    expect_equal(rx.released[7].size(), 16, "two_sources: aggregates released for source 7");
+    if (rx.released[3].size() > 0)
+      expect_equal(rx.released[3][0], 500, "two_sources: first sequence number of source 3");
+    if (rx.released[7].size() > 0)
+      expect_equal(rx.released[7][0], 20, "two_sources: first sequence number of source 7");
+    expect_count(COUNT_RX_REJECTED, 0, "two_sources");
+    expect_count(COUNT_RX_TIMEOUTS, 0, "two_sources");
+
+    // Transmit: src carries NODE_ID, dst the index of the matching entry
+    foreach (ids[n]) begin
+      if (n > 0)
+        reg_write(REG_NODE_ID, ids[n]);
+      marker = tx.seen.size();
+      for (int i = 0; i < 10; i++) begin
+        int node = rnd.chance(50) ? 3 : 11;
+        eth_frame f = random_frame(node_mac(node));
+        tag_node[f.tag()] = node;
+        send_frame(f);
+        wait_ingress(2);
+      end
+      wait_ingress();
+      wait_sent(4000, "two_sources");
+      wait_quiet();
+      if (tx.seen.size() == marker)
+        fail("two_sources: no aggregate sent");
+      for (int i = marker; i < tx.seen.size(); i++) begin
+        agg_record r = tx.seen[i];
+        expect_equal(r.src, ids[n], $sformatf("two_sources: src of aggregate seq %0d", r.seq));
+        foreach (r.frame_tags[k])
+          if (tag_node.exists(r.frame_tags[k]))
+            expect_equal(r.dst, tag_node[r.frame_tags[k]], $sformatf("two_sources: dst of aggregate seq %0d", r.seq));
+      end
+    end
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Split fill: both fragments end on one symbol
+  // --------------------------------------------------------------------------
+
+  function automatic int symbols(int bytes, int loading);
+    return (bytes + loading - 1) / loading;
+  endfunction
+
+  function automatic void check_end_symbol(agg_record r, string what);
+    int l1 = r.bytes - r.l0;
+    int e0 = symbols(8 + r.l0 + 4 * r.fill0, r.b0);
+    int e1 = symbols(8 + l1 + 4 * r.fill1, r.b1);
+    string where = $sformatf("%s: A %0d b0 %0d b1 %0d L0 %0d fill %0d and %0d", what, r.bytes, r.b0, r.b1,
+                             r.l0, r.fill0, r.fill1);
+    if (e0 != e1)
+      fail($sformatf("%s: end symbols %0d and %0d", where, e0, e1));
+    if (r.fill0 > 0 && r.fill1 > 0)
+      fail($sformatf("%s: fill on both channels", where));
+    if (r.fill0 > 0 && symbols(8 + r.l0 + 4 * (r.fill0 - 1), r.b0) >= e0)
+      fail($sformatf("%s: channel 0 has more fill than it needs", where));
+    if (r.fill1 > 0 && symbols(8 + l1 + 4 * (r.fill1 - 1), r.b1) >= e1)
+      fail($sformatf("%s: channel 1 has more fill than it needs", where));
+  endfunction
+
+  task automatic test_split_fill();
+    int marker;
+    int pairs = 0;
+    int grouped = 0;
+
+    watchdog_cycles = 90000;
+    configure(7, 2048, 31, 2, 16'h0100);
+
+    // b0 600, b1 100, A 688: L0 588 ends in symbol 1 without fill, so 2 fill words
+    program_node(4, node_mac(4), 600, 100);
+    marker = tx.seen.size();
+    send_frame(frame_to(node_mac(4), 684, -1));
+    wait_ingress();
+    wait_quiet();
+    if (tx.seen.size() != marker + 1)
+      fail($sformatf("split_fill: %0d aggregates for one frame", tx.seen.size() - marker));
+    else begin
+      agg_record r = tx.seen[marker];
+      expect_equal(r.bytes, 688, "split_fill: A");
+      expect_equal(r.single_channel, -1, "split_fill: single channel");
+      expect_equal(r.l0, 588, "split_fill: L0");
+      expect_equal(r.fill0, 2, "split_fill: channel 0 fill words");
+      expect_equal(r.fill1, 0, "split_fill: channel 1 fill words");
+      expect_equal(symbols(8 + r.l0 + 4 * r.fill0, 600), 2, "split_fill: channel 0 end symbol");
+      expect_equal(symbols(8 + 688 - r.l0 + 4 * r.fill1, 100), 2, "split_fill: channel 1 end symbol");
+    end
+
+    // Random loadings, limits and frames
+    reg_write(REG_HOLD_TIME, 48);
+    marker = tx.seen.size();
+    for (int round = 0; round < 8; round++) begin
+      for (int i = 0; i < 3; i++) begin
+        int b0 = rnd.chance(40) ? rnd.range(8, 120) : rnd.range(121, 1023);
+        int b1 = rnd.chance(40) ? rnd.range(8, 120) : rnd.range(121, 1023);
+        if (round == 0)
+          program_node(i, node_mac(i), b0, b1);
+        else
+          set_loading(i, b0, b1);
+      end
+      reg_write(REG_AGG_LIMITS, (rnd.range(2, 6) << 16) | rnd.range(400, 2048));
+      repeat (10) begin
+        int p = random_priority();
+        send_frame(frame_to(node_mac(rnd.range(0, 2)), rnd.chance(60) ? rnd.range(64, 200) :
+                            random_length(p >= 0), p));
+        wait_ingress(1);
+      end
+      wait_ingress();
+      wait_sent(20000, "split_fill");
+      wait_quiet();
+    end
+    for (int i = marker; i < tx.seen.size(); i++)
+      if (tx.seen[i].single_channel < 0) begin
+        check_end_symbol(tx.seen[i], "split_fill sweep");
+        pairs++;
+        if (tx.seen[i].frame_tags.size() > 1)
+          grouped++;
+      end
+    $display("split_fill: %0d fragment pairs checked, %0d of several frames", pairs, grouped);
+    if (pairs < 30 || grouped < 10)
+      fail($sformatf("split_fill: only %0d fragment pairs, %0d of several frames, in the sweep", pairs, grouped));
+    reg_write(REG_HOLD_TIME, 0);
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Core reset in mid-packet on every stream
+  // --------------------------------------------------------------------------
+
+  function automatic int words_moved(stream_packet p);
+    return (p == null) ? 0 : p.words.size();
+  endfunction
+
+  task automatic reset_cut_setup();
+    configure(4, 2048, 31, 1, 16'h0100);
+    program_node(1, node_mac(1), 250, 250);
+  endtask
+
+  // Offered in the first cycle after the reset, taken by the second
+  task automatic first_cycle_offers(string what);
+    bit taken [3];
+    wait_core_out_of_reset();
+    if (s_axis_tvalid !== 1'b1 || bb0_rx_valid !== 1'b1 || bb1_rx_valid !== 1'b1)
+      fail($sformatf("%s: the bench offered nothing in the first cycle after the core reset", what));
+    taken[0] = s_axis_tready === 1'b1;
+    taken[1] = bb0_rx_ready === 1'b1;
+    taken[2] = bb1_rx_ready === 1'b1;
+    @(posedge clk);
+    if (!taken[0] && s_axis_tready !== 1'b1)
+      fail($sformatf("%s: s_axis did not take the beat offered in the first cycle after the core reset", what));
+    if (!taken[1] && bb0_rx_ready !== 1'b1)
+      fail($sformatf("%s: bb0_rx did not take the word offered in the first cycle after the core reset", what));
+    if (!taken[2] && bb1_rx_ready !== 1'b1)
+      fail($sformatf("%s: bb1_rx did not take the word offered in the first cycle after the core reset", what));
+  endtask
+
+  task automatic test_reset_cut();
+    peer_node  p = new(8, 300, 250, 250);
+    fragment   f0;
+    fragment   f1;
+    split_plan plan;
+    int        length1;
+    longint    since;
+
+    watchdog_cycles = 80000;
+    eth_in.hold_in_reset = 1;
+    peer0.hold_in_reset = 1;
+    peer1.hold_in_reset = 1;
+    reset_cut_setup();
+
+    // m_axis held after 37 beats of a frame, bbN_tx after 50 and 60 words
+    eth_out.pause_at = 37;
+    tx0_sink.pause_at = 50;
+    tx1_sink.pause_at = 60;
+    p.send(peer_aggregate(1, p.src), regs.node_id[3:0], 0, f0, f1);
+    push_pair(f0, f1);
+    send_frame(frame_to(node_mac(1), 1518, -1));
+    since = cycle;
+    while (!(words_moved(m_axis_mon.current) == 37 && words_moved(bb0_tx_mon.current) == 50 &&
+             words_moved(bb1_tx_mon.current) == 60) && cycle - since < 3000)
+      @(posedge clk);
+
+    // s_axis and bbN_rx in mid-packet, each with a packet queued behind
+    send_frame(frame_to(node_mac(1), 1518, -1));
+    send_frame(frame_to(node_mac(1), 64, -1));
+    p.send(peer_aggregate(1, p.src), regs.node_id[3:0], 0, f0, f1);
+    peer0.queue.push_back(frame_packet_of(f0));
+    peer1.queue.push_back(frame_packet_of(f1));
+    p.send(small_aggregate(p.src), regs.node_id[3:0], 0, f0, f1);
+    peer0.queue.push_back(frame_packet_of(f0));
+    peer1.queue.push_back(frame_packet_of(f1));
+    wait_cycles(60);
+    if (words_moved(m_axis_mon.current) != 37 || m_axis_tvalid !== 1'b1)
+      fail("reset_cut: m_axis is not held in mid-frame at the reset");
+    if (words_moved(bb0_tx_mon.current) != 50 || words_moved(bb1_tx_mon.current) != 60)
+      fail("reset_cut: bbN_tx is not held in mid-fragment at the reset");
+    if (words_moved(s_axis_mon.current) < 20)
+      fail("reset_cut: s_axis is not in mid-frame at the reset");
+    if (words_moved(bb0_rx_mon.current) < 20 || words_moved(bb1_rx_mon.current) < 20)
+      fail("reset_cut: bbN_rx is not in mid-fragment at the reset");
+
+    // First reset: every stream cut, the neighbours keep offering
+    fork
+      core_reset(12);
+      begin
+        wait_cycles(4);
+        eth_out.pause_at = -1;
+        tx0_sink.pause_at = -1;
+        tx1_sink.pause_at = -1;
+      end
+    join
+    first_cycle_offers("reset_cut");
+    wait_ingress();
+    wait_quiet(200, 10000);
+    expect_equal(m_axis_mon.cut_packets.size(), 1, "reset_cut: m_axis frames ended after the reset");
+    expect_equal(bb0_tx_mon.cut_packets.size(), 1, "reset_cut: bb0_tx fragments ended after the reset");
+    expect_equal(bb1_tx_mon.cut_packets.size(), 1, "reset_cut: bb1_tx fragments ended after the reset");
+    expect_count(COUNT_TX_FRAMES, 0, "reset_cut: after the cut frame and one frame on an empty table");
+    expect_count(COUNT_TX_NO_MATCH, 1, "reset_cut: after the cut frame and one frame on an empty table");
+    expect_count(COUNT_TX_BAD_LENGTH, 0, "reset_cut: after the cut frame and one frame on an empty table");
+    expect_count(COUNT_RX_FRAGMENTS, 2, "reset_cut: after the cut fragments and one aggregate");
+    expect_count(COUNT_RX_REJECTED, 0, "reset_cut: after the cut fragments and one aggregate");
+    expect_count(COUNT_RX_FRAMES, 1, "reset_cut: after the cut fragments and one aggregate");
+
+    // Normal traffic both ways
+    reset_cut_setup();
+    for (int i = 0; i < 6; i++) begin
+      send_frame(random_frame(node_mac(1)));
+      p.send(small_aggregate(p.src), regs.node_id[3:0], 0, f0, f1);
+      push_pair(f0, f1);
+    end
+    wait_ingress();
+    wait_sent(4000, "reset_cut after the first reset");
+    wait_quiet();
+
+    // bb0_tx held after header word 0, bb1_tx before its last payload word, m_axis after one beat
+    plan = plan_split(aggregate_growth(300), 250, 250);
+    length1 = (aggregate_growth(300) - plan.l0) / 4;
+    eth_out.taken = 0;
+    tx0_sink.taken = 0;
+    tx1_sink.taken = 0;
+    eth_out.pause_at = 1;
+    tx0_sink.pause_at = 1;
+    tx1_sink.pause_at = 1 + length1;
+    p.send(small_aggregate(p.src, 300), regs.node_id[3:0], 0, f0, f1);
+    push_pair(f0, f1);
+    send_frame(frame_to(node_mac(1), 300, -1));
+    since = cycle;
+    while (!(words_moved(m_axis_mon.current) == 1 && words_moved(bb0_tx_mon.current) == 1 &&
+             words_moved(bb1_tx_mon.current) == 1 + length1) && cycle - since < 3000)
+      @(posedge clk);
+    wait_cycles(10);
+    if (words_moved(m_axis_mon.current) != 1 || words_moved(bb0_tx_mon.current) != 1 ||
+        words_moved(bb1_tx_mon.current) != 1 + length1)
+      fail("reset_cut: streams not held at the planned words before the second reset");
+
+    // Second reset: bbN_tx and m_axis cut, s_axis and bbN_rx offered a new packet through it
+    fork
+      core_reset(12);
+      begin
+        wait_cycles(4);
+        send_frame(frame_to(node_mac(1), 64, -1));
+        p.send(small_aggregate(p.src), regs.node_id[3:0], 0, f0, f1);
+        peer0.queue.push_back(frame_packet_of(f0));
+        peer1.queue.push_back(frame_packet_of(f1));
+        eth_out.pause_at = -1;
+        tx0_sink.pause_at = -1;
+        tx1_sink.pause_at = -1;
+      end
+    join
+    first_cycle_offers("reset_cut, second reset");
+    wait_ingress();
+    wait_quiet(200, 10000);
+    expect_equal(m_axis_mon.cut_packets.size(), 2, "reset_cut: m_axis frames ended after the second reset");
+    expect_equal(bb0_tx_mon.cut_packets.size(), 2, "reset_cut: bb0_tx fragments ended after the second reset");
+    expect_equal(bb1_tx_mon.cut_packets.size(), 2, "reset_cut: bb1_tx fragments ended after the second reset");
+    expect_count(COUNT_TX_NO_MATCH, 1, "reset_cut: a frame in the first cycle after the second reset");
+    expect_count(COUNT_RX_FRAGMENTS, 2, "reset_cut: an aggregate in the first cycle after the second reset");
+    expect_count(COUNT_RX_AGGREGATES, 1, "reset_cut: an aggregate in the first cycle after the second reset");
+
+    // The two cut fragments, received back, complete one aggregate that is discarded whole
+    reset_cut_setup();
+    if (bb0_tx_mon.cut_packets.size() == 2 && bb1_tx_mon.cut_packets.size() == 2) begin
+      stream_packet c0 = bb0_tx_mon.cut_packets[1];
+      stream_packet c1 = bb1_tx_mon.cut_packets[1];
+      fragment back0 = new;
+      fragment back1 = new;
+      expect_equal(c0.words.size(), 2, "reset_cut: words of the bb0_tx fragment cut after header word 0");
+      expect_equal(c1.words.size(), 2 + length1, "reset_cut: words of the bb1_tx fragment cut before its last word");
+      back0.words = c0.words;
+      back0.src = c0.words[0][15:12];
+      back0.seq = c0.words[0][11:0];
+      back1.words = c1.words;
+      back1.src = back0.src;
+      back1.seq = back0.seq;
+      push_pair(back0, back1);
+      wait_quiet();
+      expect_count(COUNT_RX_AGGREGATES, 2, "reset_cut: cut fragments received back");
+      expect_count(COUNT_RX_BAD_FCS, 1, "reset_cut: cut fragments received back");
+    end
+
+    for (int i = 0; i < 6; i++) begin
+      send_frame(random_frame(node_mac(1)));
+      p.send(small_aggregate(p.src), regs.node_id[3:0], 0, f0, f1);
+      push_pair(f0, f1);
+    end
+    wait_ingress();
+    wait_sent(4000, "reset_cut after the second reset");
+    wait_quiet();
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Receive page reserve with both channels full
+  // --------------------------------------------------------------------------
+
+  task automatic test_bank_full();
+    peer_node s = new(6, 8, 500, 500);
+    fragment  f0;
+    fragment  f1;
+    fragment  big0 [4];
+    fragment  big1 [4];
+    longint   since;
+
+    watchdog_cycles = 60000;
+    configure(1, 2048, 31, 4, 64);
+
+    // Base 10 after 8 and 9
+    for (int i = 0; i < 2; i++) begin
+      s.send(small_aggregate(6), regs.node_id[3:0], 0, f0, f1);
+      push_pair(f0, f1);
+    end
+    wait_quiet();
+    reg_expect(REG_STATUS, STATUS_IDLE);
+
+    // 2,048-byte aggregates 10 to 13, 256 payload words a channel
+    for (int i = 0; i < 4; i++) begin
+      aggregate agg = new;
+      agg.add(frame_to(node_mac(6), 1000, -1));
+      agg.add(frame_to(node_mac(6), 1040, -1));
+      s.send(agg, regs.node_id[3:0], 0, big0[i], big1[i]);
+      if (agg.bytes() != 2048 || big0[i].words.size() != 258 || big1[i].words.size() != 258)
+        fail("bank_full: aggregates not split into two fragments of 256 payload words");
+    end
+    rx_plan[0].push_back(forced(big0[1]));
+    rx_plan[0].push_back(forced(big0[2]));
+    rx_plan[0].push_back(forced(big0[3]));
+    rx_plan[0].push_back(forced(big0[0]));
+    for (int i = 0; i < 4; i++)
+      rx_plan[1].push_back(forced(big1[i]));
+
+    // Both channels stop at the reserve of 33 pages: 11 and 10 hold 17, 12 and 11 take 14
+    since = cycle;
+    wait_cycles(700);
+    if (bb0_rx_ready !== 1'b0 || bb0_rx_valid !== 1'b1 || bb1_rx_ready !== 1'b0 || bb1_rx_valid !== 1'b1)
+      fail("bank_full: the channels are not waiting at the page reserve");
+    reg_expect(REG_STATUS, (32'd33 << 16) | (32'd33 << 9) | 32'd256);
+    expect_count(COUNT_RX_TIMEOUTS, 0, "bank_full: at the page reserve");
+    if (cycle >= since + 16 * 64)
+      fail("bank_full: the checks at the reserve ran after the timeout");
+
+    // 10 is skipped, 11 to 13 released, the late channel 0 half of 10 rejected
+    wait_quiet(200, 20000);
+    expect_list(rx.released[6], '{8, 9, 11, 12, 13}, "bank_full: released");
+    expect_list(rx.skipped[6], '{10}, "bank_full: skipped");
+    expect_count(COUNT_RX_TIMEOUTS, 1, "bank_full");
+    expect_count(COUNT_RX_REJECTED, 1, "bank_full");
+    expect_count(COUNT_RX_FRAGMENTS, 4 + 7, "bank_full");
+    expect_count(COUNT_RX_AGGREGATES, 5, "bank_full");
+    reg_expect(REG_STATUS, STATUS_IDLE);
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Loadings written to zero under an open aggregate
+  // --------------------------------------------------------------------------
+
+  // The aggregates for a node since the marker, as channel codes
+  function automatic void sent_to(int node, int marker, ref agg_record found[$]);
+    found.delete();
+    for (int i = marker; i < tx.seen.size(); i++)
+      if (tx.seen[i].dst == node)
+        found.push_back(tx.seen[i]);
+  endfunction
+
+  task automatic other_traffic(string what);
+    for (int i = 0; i < 8; i++) begin
+      send_frame(random_frame(node_mac(rnd.chance(50) ? 2 : 3)));
+      wait_ingress(2);
+    end
+    wait_ingress();
+    wait_sent(6000, what);
+  endtask
+
+  task automatic test_zero_loading();
+    agg_record found[$];
+    longint    written;
+    int        marker;
+
+    watchdog_cycles = 90000;
+    configure(1, 2048, 31, 100, 16'h0100);
+    program_node(5, node_mac(5), 200, 200);
+    program_node(2, node_mac(2), 150, 250);
+    program_node(3, node_mac(3), 400, 100);
+
+    // One 64-byte frame open for 1,600 cycles while both loadings go to 0
+    marker = tx.seen.size();
+    send_frame(frame_to(node_mac(5), 64, -1));
+    wait_ingress();
+    set_loading(5, 0, 0);
+    written = cycle;
+    wait_sent(3000, "zero_loading");
+    wait_quiet();
+    sent_to(5, marker, found);
+    if (found.size() != 1)
+      fail($sformatf("zero_loading: %0d aggregates to node 5, expected 1", found.size()));
+    else begin
+      expect_equal(found[0].single_channel, 0, "zero_loading: channel of the single fragment");
+      expect_equal(found[0].bytes, 68, "zero_loading: A");
+      expect_equal(found[0].seq, 0, "zero_loading: sequence number after the table write");
+      expect_equal(found[0].restart, 1, "zero_loading: restart flag after the table write");
+      if (found[0].start < written)
+        fail("zero_loading: the aggregate left before the loadings were written");
+    end
+    send_frame(frame_to(node_mac(5), 64, -1));
+    wait_ingress();
+    expect_count(COUNT_TX_NO_LOADING, 1, "zero_loading: a frame for node 5 at loadings 0, 0");
+    other_traffic("zero_loading after both loadings went to 0");
+
+    // Channel 0 to channel 1 through 0, 0 under an open aggregate
+    set_loading(5, 300, 0);
+    marker = tx.seen.size();
+    send_frame(frame_to(node_mac(5), 100, -1));
+    wait_ingress();
+    set_loading(5, 0, 0);
+    set_loading(5, 0, 300);
+    wait_sent(3000, "zero_loading");
+    sent_to(5, marker, found);
+    if (found.size() != 1)
+      fail($sformatf("zero_loading: %0d aggregates to node 5 after moving to channel 1", found.size()));
+    else
+      expect_equal(found[0].single_channel, 1, "zero_loading: channel after moving to channel 1");
+    other_traffic("zero_loading after moving to channel 1");
+
+    // Back to channel 0, the aggregate closing while both are 0
+    marker = tx.seen.size();
+    send_frame(frame_to(node_mac(5), 100, -1));
+    wait_ingress();
+    set_loading(5, 0, 0);
+    wait_sent(3000, "zero_loading");
+    wait_quiet();
+    set_loading(5, 300, 0);
+    send_frame(frame_to(node_mac(5), 100, -1));
+    wait_ingress();
+    wait_sent(3000, "zero_loading");
+    wait_quiet();
+    sent_to(5, marker, found);
+    if (found.size() != 2)
+      fail($sformatf("zero_loading: %0d aggregates to node 5 after moving back, expected 2", found.size()));
+    else begin
+      expect_equal(found[0].single_channel, 0, "zero_loading: channel while both loadings are 0");
+      expect_equal(found[1].single_channel, 0, "zero_loading: channel after moving back to channel 0");
+    end
+    other_traffic("zero_loading after moving back to channel 0");
+    reg_write(REG_HOLD_TIME, 0);
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Fragments whose last word comes early
+  // --------------------------------------------------------------------------
+
+  // Keeps the first n words, the last of them with last
+  function automatic fragment shortened(fragment f, int n);
+    fragment c = copy_of(f);
+    while (c.words.size() > n)
+      void'(c.words.pop_back());
+    return c;
+  endfunction
+
+  function automatic int payload_words(fragment f);
+    return f.words[1][19:10];
+  endfunction
+
+  // Receive counters of one case, as differences from its start
+  longint case_design [COUNTERS];
+  longint case_model [COUNTERS];
+
+  task automatic case_start();
+    bit [31:0] value;
+    for (int k = COUNT_RX_FRAGMENTS; k < COUNTERS; k++) begin
+      reg_read(REG_COUNT_BASE + k, value);
+      case_design[k] = value;
+      case_model[k] = model_count(k);
+    end
+  endtask
+
+  task automatic case_expect(string what, int aggregates, int bad, int frames, int fragments);
+    int        counters [4] = '{COUNT_RX_AGGREGATES, COUNT_RX_BAD_FCS, COUNT_RX_FRAMES, COUNT_RX_FRAGMENTS};
+    int        want [4];
+    bit [31:0] value;
+    want = '{aggregates, bad, frames, fragments};
+    foreach (counters[i]) begin
+      int k = counters[i];
+      reg_read(REG_COUNT_BASE + k, value);
+      expect_equal(value - case_design[k], want[i], $sformatf("%s: COUNT_%0d step in the design", what, k));
+      expect_equal(model_count(k) - case_model[k], want[i], $sformatf("%s: COUNT_%0d step in the model", what, k));
+    end
+    expect_equal(rx.rejected - case_model[COUNT_RX_REJECTED], 0, $sformatf("%s: rejections in the model", what));
+    reg_expect(REG_STATUS, STATUS_IDLE);
+  endtask
+
+  task automatic test_cut_fragment();
+    peer_node pair = new(9, 40, 200, 200);
+    peer_node left = new(10, 700, 200, 0);
+    peer_node right = new(11, 3000, 0, 200);
+    fragment  f0;
+    fragment  f1;
+    fragment  c;
+    aggregate agg;
+
+    watchdog_cycles = 60000;
+    configure(3, 2048, 31, 4, 16'h0100);
+
+    // Last on header word 1 of a channel 0 half with payload
+    agg = framed(frame_to(node_mac(9), 150, -1), 9);
+    pair.send(agg, regs.node_id[3:0], 0, f0, f1);
+    if (payload_words(f0) == 0)
+      fail("cut_fragment: channel 0 half without payload");
+    case_start();
+    push_pair(shortened(f0, 2), f1);
+    wait_quiet();
+    case_expect("cut_fragment: last on header word 1", 1, 1, 0, 2);
+
+    // Header word 1 of all ones with last, as a cut transmit fragment has it
+    pair.send(framed(frame_to(node_mac(9), 90, -1), 9), regs.node_id[3:0], 0, f0, f1);
+    c = shortened(f1, 2);
+    c.words[1] = CUT_FRAGMENT_END;
+    case_start();
+    push_pair(f0, c);
+    wait_quiet();
+    case_expect("cut_fragment: header word 1 of all ones", 1, 1, 0, 2);
+    left.send(small_aggregate(10), regs.node_id[3:0], 0, f0, f1);
+    c = shortened(f0, 2);
+    c.words[1] = CUT_FRAGMENT_END;
+    case_start();
+    push_pair(c, null);
+    wait_quiet();
+    case_expect("cut_fragment: single with header word 1 of all ones", 1, 1, 0, 1);
+
+    // Last in mid-payload, arriving after its partner, and in a single
+    pair.send(framed(frame_to(node_mac(9), 400, -1), 9), regs.node_id[3:0], 0, f0, f1);
+    case_start();
+    push_pair(f0, shortened(f1, 2 + payload_words(f1) / 2), 150);
+    wait_quiet();
+    case_expect("cut_fragment: last in mid-payload", 1, 1, 0, 2);
+    right.send(framed(frame_to(node_mac(11), 200, -1), 11), regs.node_id[3:0], 0, f0, f1);
+    case_start();
+    push_pair(null, shortened(f1, 2 + payload_words(f1) / 3));
+    wait_quiet();
+    case_expect("cut_fragment: single with last in mid-payload", 1, 1, 0, 1);
+
+    // All ones in place of the last payload word: the frame ending there fails its FCS
+    pair.send(small_aggregate(9, 100), regs.node_id[3:0], 0, f0, f1);
+    c = shortened(f1, 2 + payload_words(f1));
+    c.words[c.words.size() - 1] = CUT_FRAGMENT_END;
+    case_start();
+    push_pair(f0, c);
+    wait_quiet();
+    case_expect("cut_fragment: last payload word of all ones", 1, 1, 0, 2);
+
+    // The same with a whole frame before it on channel 0, which still leaves
+    agg = new;
+    agg.add(frame_to(node_mac(9), 64, -1));
+    agg.add(frame_to(node_mac(9), 200, -1));
+    pair.send(agg, regs.node_id[3:0], 0, f0, f1);
+    if (payload_words(f0) < 1 + words_of(agg.frames[0].length()))
+      fail("cut_fragment: the first frame does not lie on channel 0");
+    c = shortened(f1, 2 + payload_words(f1));
+    c.words[c.words.size() - 1] = CUT_FRAGMENT_END;
+    case_start();
+    push_pair(f0, c);
+    wait_quiet();
+    case_expect("cut_fragment: last payload word of all ones behind a whole frame", 1, 1, 1, 2);
+
+    // All ones in place of a fill word is fill
+    agg = framed(frame_to(node_mac(9), 120, -1), 9);
+    pair.send_cut(agg, regs.node_id[3:0], 0, agg.words.size() / 2, 2, 0, f0, f1);
+    f0.words[f0.words.size() - 1] = CUT_FRAGMENT_END;
+    case_start();
+    push_pair(f0, f1);
+    wait_quiet();
+    case_expect("cut_fragment: fill word of all ones", 1, 0, 3, 2);
+
+    // Normal traffic afterwards
+    for (int i = 0; i < 4; i++) begin
+      peer_send(pair, peer_aggregate(2, pair.src), rnd.range(0, 1));
+      peer_send(left, small_aggregate(10), 0);
+      peer_send(right, small_aggregate(11), 1);
+    end
+    wait_quiet();
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Main
   // --------------------------------------------------------------------------
 
@@ -2164,22 +2931,126 @@ module lingcod_agg_tb;
 
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
     start_up();
-    case (test_name)
-      "workload":     test_workload();
-      "classify":     test_classify();
-      "close_rules":  test_close_rules();
-      "split":        test_split();
-      "reorder":      test_reorder();
-      "restart":      test_restart();
-      "fcs":          test_fcs();
-      "ring":         test_ring();
-      "resets":       test_resets();
-      "backpressure": test_backpressure();
-      "loopback":     test_loopback();
-      "protocol":     test_protocol();
-      default:        fail($sformatf("unknown test %s", test_name));
-    endcase
+    test_names = split_names(test_name);
+    foreach (test_names[i]) begin
+      if (i > 0)
+        between_tests();
+      current_test = test_names[i];
+      test_start   = cycle;
+      run_test(current_test);
+    end
     finish_run();
+  end
+
+  // A run may name several tests, separated by commas. They run in order,
+  // with a core reset between them, so each starts from reset values.
+  typedef string string_queue [$];
+
+  string_queue test_names;
+
+  function automatic string_queue split_names(string list);
+    string_queue names;
+    int          from = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        names.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+    return names;
+  endfunction
+
+  // The bench's own settings go back to their defaults as well, and the
+  // monitors forget the packets that the previous test left behind.
+  task automatic between_tests();
+    tx_traffic_on = 0;
+    rx_traffic_on = 0;
+    core_reset(8);
+    wait_core_out_of_reset();
+    wait_ring(3);
+    allow_tx_drops             = 0;
+    tx.check_start_together    = 1;
+    settle_cycles              = 700;
+    loose_frames.delete();
+    eth_in.rnd                 = null;
+    peer0.rnd                  = null;
+    peer1.rnd                  = null;
+    eth_out.rnd                = null;
+    tx0_sink.rnd               = null;
+    tx1_sink.rnd               = null;
+    eth_in.valid_percent       = 100;
+    peer0.valid_percent        = 100;
+    peer1.valid_percent        = 100;
+    eth_out.ready_percent      = 100;
+    tx0_sink.ready_percent     = 100;
+    tx1_sink.ready_percent     = 100;
+    eth_out.pause_at           = -1;
+    tx0_sink.pause_at          = -1;
+    tx1_sink.pause_at          = -1;
+    eth_in.hold_in_reset       = 0;
+    peer0.hold_in_reset        = 0;
+    peer1.hold_in_reset        = 0;
+    m_axis_mon.cut_packets.delete();
+    bb0_tx_mon.cut_packets.delete();
+    bb1_tx_mon.cut_packets.delete();
+    bb0_rx_mon.packets.delete();
+    bb1_rx_mon.packets.delete();
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload":      test_workload();
+      "classify":      test_classify();
+      "close_rules":   test_close_rules();
+      "split":         test_split();
+      "reorder":       test_reorder();
+      "restart":       test_restart();
+      "fcs":           test_fcs();
+      "ring":          test_ring();
+      "resets":        test_resets();
+      "backpressure":  test_backpressure();
+      "loopback":      test_loopback();
+      "protocol":      test_protocol();
+      default:
+        if (review_case(name)) begin
+          review_go = 1;
+          wait (review_done);
+          review_go = 0;
+          wait (!review_done);
+        end else
+          fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // The review cases run in a process of their own. A compiled simulator
+  // builds one function for each process, with every task inlined, and its
+  // compile time grows much faster than the function's length.
+  bit review_go;
+  bit review_done;
+
+  function automatic bit review_case(string name);
+    case (name)
+      "window_resume", "two_sources", "split_fill", "reset_cut", "bank_full", "zero_loading",
+      "cut_fragment": return 1;
+      default:        return 0;
+    endcase
+  endfunction
+
+  initial forever begin
+    wait (review_go);
+    case (current_test)
+      "window_resume": test_window_resume();
+      "two_sources":   test_two_sources();
+      "split_fill":    test_split_fill();
+      "reset_cut":     test_reset_cut();
+      "bank_full":     test_bank_full();
+      "zero_loading":  test_zero_loading();
+      "cut_fragment":  test_cut_fragment();
+      default: ;
+    endcase
+    review_done = 1;
+    wait (!review_go);
+    review_done = 0;
   end
 
 endmodule
