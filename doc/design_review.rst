@@ -10,8 +10,15 @@ Lingcod-AGG design review
 The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. Each finding below was
 worked as a concrete failing case and the plan was changed as stated. The last
-column names the testbench run (``+test=NAME``) or the flow run that covers
-the finding. Runs named in code style are testbench runs.
+column names the testbench test (``+test=NAME``) or the flow run that covers
+the finding. Names in code style are testbench tests. A testbench run can
+chain several tests, separated by commas, with a core reset between them.
+
+A second review of the plan against the requirements, made after the first
+layout, added R14 to R19. Each was written as a directed testbench run and run
+on the design as it then stood. R17 failed there and led to a change of the
+design. The others passed, because the specification had already settled
+them, and the design was left as it was.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -119,3 +126,61 @@ the finding. Runs named in code style are testbench runs.
      - Budgets of 4.5 ns (Ethernet) and 4.0 ns (baseband) before setup, and
        every port registered at its pin.
      - placed and routed timing by interface; the sign-off sdc and slack checks
+   * - R14
+     - One fragment of aggregate 100 is lost, 101 to 107 are stored, and 108
+       to 119 arrive outside the window and are rejected. After the timeout
+       the base is 108 and the sender is at 120, so without a way to follow
+       the sender every fragment is rejected until the sequence wraps.
+     - high
+     - A fragment outside the window re-bases it when the window holds
+       nothing (rule 4 of the window check), so reception resumes once the
+       timeout has emptied the window.
+     - ``window_resume`` (that case, and eight whole aggregates lost in a row), the ordering models
+   * - R15
+     - The header carried only the destination's table index, while the
+       receiver selects its window by source. Two peers that hold the
+       receiver at the same index share one window and reject or mix each
+       other's fragments.
+     - high
+     - ``NODE_ID`` holds the block's own node number, the header carries it
+       as a source field beside the destination, and the tracker is indexed
+       by the source field.
+     - ``two_sources`` (two peers with the same destination index, sequences 500 and 20)
+   * - R16
+     - b0 = 600, b1 = 100, one 684-byte frame: the nearest share 588 ends
+       channel 0 in symbol 1 and channel 1 in symbol 2, and the range test
+       adds no fill because the range holds a multiple of 4.
+     - high
+     - After the share is chosen, the fragment that ends in an earlier symbol
+       gets the fewest fill words that make it end in the later one.
+     - ``split_fill`` (that case, and a random sweep of loadings and lengths), ``split``
+   * - R17
+     - A core reset alone in mid-packet: the neighbours still hold the rest
+       of the cut packet, so a payload word is parsed as a header or as a
+       new frame, and a frame cut on ``m_axis`` or a fragment cut on
+       ``bbN_tx`` never ends.
+     - high
+     - Each stream port keeps a framing flag outside the core reset. After
+       the reset the rest of a cut input packet is discarded, a cut
+       ``m_axis`` frame ends with one beat carrying a wrong FCS, and a cut
+       ``bbN_tx`` fragment ends early with an all-ones word, which the
+       receiver treats as a cut fragment and discards with its aggregate.
+     - ``reset_cut`` (every stream cut in mid-packet, a transfer in the first cycle after the reset), ``cut_fragment``, ``resets``
+   * - R18
+     - Channel 0 delivers 11, 12 and 13 of 17 pages each and then a late 10.
+       With pages taken on arrival, 10 fills the bank and stalls, 11 to 13
+       wait for 10, and the timeout never skips a fragment that is present.
+     - high
+     - The last 33 pages of a lane go only to the fragment at its window's
+       base, so a fragment above the base waits before it can starve the
+       base, and the timeout skips a base that is missing.
+     - ``bank_full`` (that delivery order, no hang, 64 free pages a bank afterwards)
+   * - R19
+     - A node's loadings are both written to 0 while it has an open
+       aggregate. The split then divides by zero, and the single-fragment
+       rule names a channel that has no capacity either.
+     - medium
+     - The loadings are read together once per aggregate. With both at 0
+       the aggregate goes whole on channel 0 as a single fragment, so the
+       distributor never waits on it.
+     - ``zero_loading`` (both loadings cleared under an open aggregate, and a move between channels through 0, 0)
