@@ -43,6 +43,7 @@ module agg_stream_monitor #(
   logic [3:0]   keep_before;
   logic         last_before;
   bit           after_reset;
+  int           since_reset;
   bit           discarding;
   stream_packet cut;
 
@@ -76,6 +77,7 @@ module agg_stream_monitor #(
       stalled      = 0;
       moved_inside = 0;
       after_reset  = 1;
+      since_reset  = 0;
     end else begin
 
       // Source rules
@@ -93,6 +95,12 @@ module agg_stream_monitor #(
       if (READY_ALWAYS && ready !== 1'b1 && !after_reset)
         fail($sformatf("%s: ready low outside reset", NAME));
       after_reset = 0;
+
+      // The end word is offered when the ready outputs rise
+      if (DUT_VALID && cut != null && since_reset == 1 && valid !== 1'b1)
+        fail($sformatf("%s: end word of the packet cut by the core reset not offered one cycle after the reset", NAME));
+      if (since_reset < 2)
+        since_reset++;
 
       // End word of a packet cut by the reset, before any other transfer
       hold = 0;
