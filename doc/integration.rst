@@ -35,6 +35,14 @@ TopMetal1 pins.
 edge. Both resets are asynchronous and active low, and each is synchronized
 inside the block. The two clocks need no relation.
 
+The neighbours are expected to keep their streams going through a core reset
+of this block alone, as valid/ready sources do. The block then discards the
+rest of any packet that the reset cut on its inputs. On its outputs it ends a
+cut frame on ``m_axis`` with a beat whose FCS is wrong, which the switch must
+drop like any frame with a bad FCS, and a cut fragment on ``bbN_tx`` with an
+all-ones word, so the baseband sees a fragment shorter than its header
+announces. The interface specification, section 2.2, gives the exact rules.
+
 4 Timing at the boundary
 ========================
 

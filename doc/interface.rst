@@ -120,6 +120,9 @@ port:
   fragment holds, and where it takes the place of the last payload word,
   the frame that ends there fails its FCS check.
 
+The output ports offer their ending word one cycle after the internal reset
+ends, when the ready outputs rise, whether or not other traffic follows.
+
 The first cycle after a reset ends behaves like any other: a transfer offered
 on any port in that cycle is handled normally. Because every ready output is
 registered, ``s_axis_tready`` and ``bbN_rx_ready`` rise one cycle after the

@@ -425,4 +425,11 @@ and are not resolved.
   frame count, a free-map compare in receive lane 0, the page pool's
   whole-frame free on a drop, the distributor's cut-page compare and one bit
   of a re-base in the tracker. Each needs a sharper test.
+* After a reorder timeout the held aggregates are released one at a time.
+  A fragment that arrives 16 or more ahead of the base before the window has
+  emptied is rejected, so a sender that kept sending loses that aggregate
+  too, and the window re-bases on the next one.
+* An aggregate whose loadings were both set to 0 after its frames were
+  queued is sent whole on channel 0, where the destination has no capacity.
+  Whether the baseband carries or drops it is up to the baseband.
 * The design is 70% above the planned cell count (section 1.1).
