@@ -25,4 +25,8 @@ signoff-01  67d3d74  sign-off     +0.489   0.000     +0.082    0 short   0     1
                                                                                              rtl pairing, record
 signoff-02  b088965  sign-off     +0.509   0.000     +0.090    0 short   n/a   1.390 cells  PARTIAL: failed checks of
                                                                                              signoff-01 now pass
+route-02    b006802  GDS          +0.644   0.000     +0.083    0 short   0     1.374 cells  routed clean, cut-packet
+                                                                                             ends added
+signoff-03  9b6732f  sign-off     +0.577   0.000     +0.071    0 short   0     1.374 cells  FAIL: record only; 29
+                                                                                             checks passed
 =========== ======== ============ ======== ========= ========= ========= ===== ============ ===========================

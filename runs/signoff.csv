@@ -1,8 +1,19 @@
 name,figure,value
-lingcod_agg,cell_area_um2,1.38979e+06
+lingcod_agg,bench_cycles,24870
+lingcod_agg,bench_rx_beats_per_cycle,1
+lingcod_agg,bench_tx_beats_per_cycle,1
+lingcod_agg,bench_workload_end_ns,169460
+lingcod_agg,bench_workload_start_ns,19466
+lingcod_agg,cell_area_um2,1.37424e+06
 lingcod_agg,core_area_um2,4.40387e+06
 lingcod_agg,die_area_um2,4.48953e+06
-lingcod_agg,hold_slack_ns,0.089802
+lingcod_agg,excepted_endpoints,7908
+lingcod_agg,exceptions,17
+lingcod_agg,hold_slack_ns,0.071114
+lingcod_agg,max_delays_ns,98.333
 lingcod_agg,period_ns,8.333
-lingcod_agg,power_mw,63.3816
-lingcod_agg,setup_slack_ns,0.508681
+lingcod_agg,power_mw,62.5652
+lingcod_agg,setup_slack_ns,0.577107
+lingcod_agg,synth_cells,55902
+lingcod_agg,timed_endpoints,54916
+lingcod_agg,wire_length_um,5.11733e+06
