@@ -29,4 +29,6 @@ route-02    b006802  GDS          +0.644   0.000     +0.083    0 short   0     1
                                                                                              ends added
 signoff-03  9b6732f  sign-off     +0.577   0.000     +0.071    0 short   0     1.374 cells  FAIL: record only; 29
                                                                                              checks passed
+signoff-04  666651f  sign-off     +0.577   0.000     +0.071    0 short   0     1.374 cells  PASS: make signoff from a
+                                                                                             clean checkout
 =========== ======== ============ ======== ========= ========= ========= ===== ============ ===========================
