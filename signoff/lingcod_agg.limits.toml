@@ -82,3 +82,9 @@ min = 1.0
 [[goal]]
 figure = "bench_rx_beats_per_cycle"
 min = 1.0
+
+# Outline, fixed at RTL freeze: 52% utilization at 5:1
+
+[[goal]]
+figure = "die_area_um2"
+max = 4490000.0
