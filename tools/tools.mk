@@ -14,11 +14,10 @@ SYNTH_RUN     = $(SYNTH) $(SYNTH_SCRIPT)
 PNR     ?= laypnr
 PNR_RUN  = $(PNR) -exit -no_init -no_splash -threads $(THREADS)
 
-# GDS merge in KLayout's Python, and the layout picture in OpenROAD's
-# viewer without a display
+# GDS merge and layout picture in KLayout's Python
 PYTHON_EXE ?= python3
 GDS_RUN     = $(PYTHON_EXE)
-IMAGE_RUN   = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash
+IMAGE_RUN   = $(PYTHON_EXE)
 
 # Sign-off of the base design
 SIGNOFF     ?= signoff
