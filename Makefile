@@ -230,9 +230,12 @@ $(FINAL)/$(DESIGN).gds: $(STAMPS)/gds.md5
 	@mkdir -p $(LOGS)
 	$(GDS_RUN) flow/gds.py $(FINAL)/$(DESIGN).def $@ 2>&1 | tee $(LOGS)/gds.log
 
-$(FINAL)/$(DESIGN).png: $(FINAL)/$(DESIGN).def flow/picture.tcl
+# The router lists the outline, macros, cells and pins, and KLayout draws
+# the list
+$(FINAL)/$(DESIGN).png: $(FINAL)/$(DESIGN).def flow/picture.tcl flow/picture.py
 	@mkdir -p $(LOGS)
-	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1200 $(IMAGE_RUN) flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
+	PICTURE_DEF=$< PICTURE_LIST=$(BUILD)/picture.txt $(PNR_RUN) flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
+	PICTURE_WIDTH=1600 $(IMAGE_RUN) flow/picture.py $(BUILD)/picture.txt $@ 2>&1 | tee -a $(LOGS)/picture.log
 
 # ----------------------------------------------------------------------------
 # Clock report and cell check
