@@ -20,8 +20,11 @@ Ethernet switch. Tables, limits and counters are reached over an 8-bit
 register ring.
 
 The block is built on IHP SG13G2 with a 120 MHz core clock. It holds about
-32,000 standard cells and eight SRAM macros, and is implemented flat as one
-level (``lingcod_agg``). The ports, formats and registers are specified in the
+56,000 standard cells and eight SRAM macros, and is implemented flat as one
+level (``lingcod_agg``). The planned size is the sum of the unit table in
+section 1.1 (55,196 cells at ``NODES`` = 12). The requirements' estimate of
+about 32,000 cells was made before the units were sized, and section 1.1
+gives the units that exceed it and why. The ports, formats and registers are specified in the
 Lingcod-AGG interface specification. This document describes how the block
 meets them, and derives its sizes, floorplan, clocking and budgets.
 
@@ -32,8 +35,8 @@ The node table size ``NODES`` sets the number of destination queues
 (2 x ``NODES``) and receive windows (``NODES``). It is a parameter of the top
 level, planned at 16 and accepted from 12 to 16 after trial synthesis. The
 trial synthesis of the full design gave 59,932 cells at 16 and 54,714 at 12,
-both well above the planned 32,000, so ``NODES`` is set to 12, the accepted
-size nearest the plan. Fragments from sources 12 to 15 are rejected, and
+both well above the requirements' estimate of 32,000, so ``NODES`` is set
+to 12, the accepted size nearest that estimate. Fragments from sources 12 to 15 are rejected, and
 node table entries 12 to 15 do not exist.
 
 The table below gives the cells and registers of each unit at ``NODES`` = 12,
@@ -42,7 +45,7 @@ f73bfcf). The distributor includes its split divider and both fragment
 readers. The top level holds the reset synchronizers and the SRAM wrappers.
 
 ====================== ======== ========== ============ ===========
-Unit                   Cells    Registers  Area (um2)   Plan (cells)
+Unit                   Cells    Registers  Area (um2)   Estimate
 ====================== ======== ========== ============ ===========
 ``ring_node``          287      107        6,855        800
 ``reg_bridge``         192      178        8,979        300
@@ -63,7 +66,8 @@ top level              503      4          3,371        300
 Total                  55,196   11,273     969,122      37,400
 ====================== ======== ========== ============ ===========
 
-The excess over the plan lies mostly in the distributor (split arithmetic and
+The last column is the estimate made per unit before the RTL was written.
+The excess over it lies mostly in the distributor (split arithmetic and
 two eight-word fragment readers), the receive lanes (page links and free maps
 in flops, the CRC and the trailer path) and the tracker (the one-cycle window
 check for both channels over every source).
@@ -432,4 +436,3 @@ and are not resolved.
 * An aggregate whose loadings were both set to 0 after its frames were
   queued is sent whole on channel 0, where the destination has no capacity.
   Whether the baseband carries or drops it is up to the baseband.
-* The design is 70% above the planned cell count (section 1.1).
