@@ -31,7 +31,9 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-read_rtl -top $top {*}$sources
+# Bits of unpacked arrays are named by their place in the array, as the
+# RTL reader of the sign-off's register comparison names them
+read_rtl -top $top -arrays bits {*}$sources
 link_design $top
 
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $sdc
