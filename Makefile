@@ -321,10 +321,17 @@ clock-report: $(CLOCK_REPORTS)
 
 views: $(VIEW_FILES)
 
-# The whole flow from synthesis to GDS and the views, the project's own
-# checks, then sign-off of the base design
-signoff: gds views clock-report check-cells check-cells-fails check-floorplan scan-sim scan-sim-fails xsim xsim-fails
-	$(SIGNOFF_RUN) signoff/$(DESIGN).toml
+# The whole flow from synthesis to GDS and the views, the ECO on the base's
+# final layout, the project's own checks, then sign-off of both levels. The
+# ECO is judged even when the base fails, and either failure fails the run.
+SIGNOFF_BASE_CHECKS := check-cells check-cells-fails check-floorplan scan-sim scan-sim-fails xsim xsim-fails
+SIGNOFF_ECO_CHECKS  := eco-timing eco-check-cells check-kept check-kept-fails check-views check-views-fails eco-scan-sim
+
+signoff: gds views clock-report eco-gds $(SIGNOFF_BASE_CHECKS) $(SIGNOFF_ECO_CHECKS)
+	@status=0; \
+	$(SIGNOFF_RUN) signoff/$(DESIGN).toml || status=1; \
+	$(SIGNOFF_RUN) signoff/$(DESIGN)_eco.toml || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)
@@ -345,7 +352,8 @@ SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_ACCEPTED  := ^SIGNOFF (PASS|OPEN|PARTIAL)( |$$)
 
 # Each step is a make target, run in this order
-CI_STEPS := ci-signoff ci-flow equiv ci-early check-floorplan check-floorplan-fails
+CI_STEPS := ci-signoff ci-flow equiv ci-early check-floorplan check-floorplan-fails \
+            ci-early-eco eco check-views check-views-fails check-kept check-kept-fails eco-check-cells
 
 .PHONY: ci ci-signoff ci-early
 
@@ -434,3 +442,198 @@ scan-sim-fails:
 	@grep -m 3 '^scan-sim: MISMATCH' $(SCAN_DIR)/scan_sim_broken.log
 	@grep -o 'scan-sim: FAIL.*' $(SCAN_DIR)/scan_sim_broken.log
 	@echo "scan-sim-fails: the bench rejects $(SCAN_BROKEN), as it must"
+
+# ============================================================================
+# Kit-update ECO
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Kit update views
+# ----------------------------------------------------------------------------
+
+# The kit update's views are derived from the installed kit at build time:
+# Liberty of each corner without the banned cells, and extraction rules,
+# technology LEF and layer RC with every routing layer's capacitance
+# raised. The rules keep the kit's file name, because the sign-off command
+# widens nominal rules to max and min RC only under that name.
+ECO_BUILD    := build/eco
+ECO_KIT      := $(ECO_BUILD)/kit
+KIT_RULES    := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+KIT_LEF      := $(TECH_LEF)
+KIT_LAYER_RC := $(PLATFORM_DIR)/setRC.tcl
+KIT_LIBS     := $(SLOW_LIBS) $(TYP_LIBS) $(FAST_LIBS)
+ECO_LIBS     := $(patsubst %.lib,$(ECO_KIT)/%_update.lib,$(notdir $(KIT_LIBS)))
+ECO_RULES    := $(ECO_KIT)/$(notdir $(KIT_RULES))
+ECO_TECH_LEF := $(ECO_KIT)/$(notdir $(KIT_LEF))
+ECO_LAYER_RC := $(ECO_KIT)/layer_rc.tcl
+ECO_VIEWS    := $(ECO_LIBS) $(ECO_RULES) $(ECO_TECH_LEF) $(ECO_LAYER_RC)
+TCLSH        ?= tclsh
+
+export KIT_RULES KIT_LEF KIT_LAYER_RC KIT_LIBS
+
+$(ECO_BUILD)/stamps/views.md5: eco/derive_views.tcl $(KIT_LIBS) $(KIT_RULES) $(KIT_LEF) $(KIT_LAYER_RC) FORCE
+	$(stamp)
+$(ECO_VIEWS) &: $(ECO_BUILD)/stamps/views.md5
+	$(TCLSH) eco/derive_views.tcl $(ECO_KIT) $(KIT_LIBS) $(KIT_RULES) $(KIT_LEF) $(KIT_LAYER_RC)
+
+# The views against the kit: capacitance of each routing layer, resistance,
+# cells, and the wire capacitance of the routed base extracted with both
+# sets of rules
+CHECK_VIEWS_ODB := $(BUILD)/10_detail_route.odb
+
+define check_views
+	CHECK_ODB=$(CHECK_VIEWS_ODB) CHECK_FOLDER=$(ECO_BUILD)/$(1) \
+	VIEW_RULES=$(2) VIEW_LEF=$(3) VIEW_LAYER_RC=$(4) VIEW_LIBS="$(5)" \
+	$(PNR_RUN) eco/check_views.tcl
+endef
+
+.PHONY: eco-views check-views check-views-fails
+
+eco-views: $(ECO_VIEWS)
+
+check-views: $(ECO_VIEWS) $(CHECK_VIEWS_ODB)
+	@mkdir -p $(ECO_BUILD)
+	$(call check_views,check_views,$(ECO_RULES),$(ECO_TECH_LEF),$(ECO_LAYER_RC),$(ECO_LIBS)) 2>&1 | tee $(ECO_BUILD)/check_views.log
+
+# The same check on the kit's own views must fail, in each of its parts
+check-views-fails: $(CHECK_VIEWS_ODB)
+	@mkdir -p $(ECO_BUILD)
+	@if $(call check_views,check_views_kit,$(KIT_RULES),$(KIT_LEF),$(KIT_LAYER_RC),$(KIT_LIBS)) > $(ECO_BUILD)/check_views_kit.log 2>&1; then \
+	    echo "check-views-fails: the check passed the kit's own views"; exit 1; \
+	fi
+	@grep -E '^(pass|FAIL|note) ' $(ECO_BUILD)/check_views_kit.log
+	@for view in rules lef layer_rc liberty extraction; do \
+	    grep -q "^FAIL  $$view " $(ECO_BUILD)/check_views_kit.log || \
+	        { echo "check-views-fails: no $$view item failed"; exit 1; }; \
+	done
+	@echo "check-views-fails: the check rejects the kit's own views, as it must"
+
+# ----------------------------------------------------------------------------
+# ECO stages
+# ----------------------------------------------------------------------------
+
+ECO_FINAL   := $(ECO_BUILD)/final
+ECO_REPORTS := $(ECO_BUILD)/reports
+ECO_STAMPS  := $(ECO_BUILD)/stamps
+ECO_LOGS    := $(ECO_BUILD)/logs
+
+ECO_SLOW_LIBS := $(filter %slow_1p08V_125C_update.lib,$(ECO_LIBS))
+ECO_TYP_LIBS  := $(filter %typ_1p20V_25C_update.lib,$(ECO_LIBS))
+ECO_FAST_LIBS := $(filter %fast_1p32V_m40C_update.lib,$(ECO_LIBS))
+
+# The ECO stages read the derived Liberty through the base's variables
+ECO_ENV = FLOW_BUILD=$(BUILD) ECO_BUILD=$(ECO_BUILD) ECO_START_DB=$(BUILD)/11_final.odb \
+          ECO_RULES=$(ECO_RULES) ECO_LAYER_RC=$(ECO_LAYER_RC) \
+          SLOW_LIBS=$(ECO_SLOW_LIBS) TYP_LIBS=$(ECO_TYP_LIBS) FAST_LIBS=$(ECO_FAST_LIBS)
+
+define eco_stage
+	@mkdir -p $(ECO_LOGS)
+	$(ECO_ENV) $(PNR_RUN) $(1) 2>&1 | tee $(ECO_LOGS)/$(notdir $(basename $(1))).log
+endef
+
+ECO_COMMON := eco/eco_common.tcl $(CORNER_FLOW) $(SETTINGS)/repair.tcl $(SETTINGS)/routing.tcl $(ECO_VIEWS)
+
+$(ECO_STAMPS)/eco_route.md5: $(BUILD)/11_final.odb eco/eco_route.tcl $(ECO_COMMON) FORCE
+	$(stamp)
+$(ECO_BUILD)/2_eco_route.odb: $(ECO_STAMPS)/eco_route.md5
+	$(call eco_stage,eco/eco_route.tcl)
+
+$(ECO_STAMPS)/eco_finish.md5: $(ECO_BUILD)/2_eco_route.odb eco/eco_finish.tcl $(ECO_COMMON) FORCE
+	$(stamp)
+$(ECO_BUILD)/3_eco_final.odb: $(ECO_STAMPS)/eco_finish.md5
+	$(call eco_stage,eco/eco_finish.tcl)
+$(ECO_FINAL)/$(DESIGN).def $(ECO_FINAL)/$(DESIGN).v: $(ECO_BUILD)/3_eco_final.odb ;
+
+$(ECO_STAMPS)/eco_gds.md5: $(ECO_FINAL)/$(DESIGN).def flow/gds.py $(CELL_GDS) FORCE
+	$(stamp)
+$(ECO_FINAL)/$(DESIGN).gds: $(ECO_STAMPS)/eco_gds.md5
+	@mkdir -p $(ECO_LOGS)
+	$(GDS_RUN) flow/gds.py $(ECO_FINAL)/$(DESIGN).def $@ 2>&1 | tee $(ECO_LOGS)/gds.log
+
+.PHONY: eco eco-route eco-gds
+eco-route: $(ECO_BUILD)/2_eco_route.odb
+eco: $(ECO_BUILD)/3_eco_final.odb
+eco-gds: $(ECO_FINAL)/$(DESIGN).gds
+
+# ----------------------------------------------------------------------------
+# Macros and grid kept
+# ----------------------------------------------------------------------------
+
+# Macros (place, orientation, status) and every supply wire and via of the
+# ECO's final database must equal the base's
+KEPT_DIR := $(ECO_BUILD)/kept
+
+define dump_kept
+	@mkdir -p $(KEPT_DIR)
+	KEPT_DB=$(1) KEPT_DUMP=$(2) $(PNR_RUN) eco/dump_kept.tcl 2>&1 | tail -n 2
+endef
+
+.PHONY: check-kept check-kept-fails
+
+check-kept: $(BUILD)/11_final.odb $(ECO_BUILD)/3_eco_final.odb
+	$(call dump_kept,$(BUILD)/11_final.odb,$(KEPT_DIR)/base.txt)
+	$(call dump_kept,$(ECO_BUILD)/3_eco_final.odb,$(KEPT_DIR)/eco.txt)
+	@if ! cmp -s $(KEPT_DIR)/base.txt $(KEPT_DIR)/eco.txt; then \
+	    diff $(KEPT_DIR)/base.txt $(KEPT_DIR)/eco.txt | head -n 10; \
+	    echo "check-kept: FAIL, the ECO changed macros or supply wires"; exit 1; \
+	fi
+	@echo "check-kept: PASS, $$(grep -c '^macro' $(KEPT_DIR)/eco.txt) macros and $$(grep -c '^wire' $(KEPT_DIR)/eco.txt) supply shapes as in the base"
+
+# The same comparison on a copy with one macro moved and one strap lost
+check-kept-fails: $(BUILD)/11_final.odb $(ECO_BUILD)/3_eco_final.odb
+	@mkdir -p $(KEPT_DIR)
+	KEPT_DB=$(ECO_BUILD)/3_eco_final.odb KEPT_BAD_DB=$(KEPT_DIR)/bad.odb $(PNR_RUN) tests/cases/moved_macro.tcl 2>&1 | grep '^moved_macro'
+	$(call dump_kept,$(BUILD)/11_final.odb,$(KEPT_DIR)/base.txt)
+	$(call dump_kept,$(KEPT_DIR)/bad.odb,$(KEPT_DIR)/bad.txt)
+	@if cmp -s $(KEPT_DIR)/base.txt $(KEPT_DIR)/bad.txt; then \
+	    echo "check-kept-fails: the comparison passed a moved macro"; exit 1; \
+	fi
+	@diff $(KEPT_DIR)/base.txt $(KEPT_DIR)/bad.txt > $(KEPT_DIR)/bad.diff || true
+	@test "$$(grep -c '^[<>] macro' $(KEPT_DIR)/bad.diff)" -eq 2 || \
+	    { echo "check-kept-fails: the moved macro was not seen"; exit 1; }
+	@grep -q '^< wire' $(KEPT_DIR)/bad.diff || \
+	    { echo "check-kept-fails: the lost strap was not seen"; exit 1; }
+	@echo "check-kept-fails: the comparison rejects a moved macro and a lost strap, as it must"
+
+# ----------------------------------------------------------------------------
+# ECO cell check, views and sign-off
+# ----------------------------------------------------------------------------
+
+# Banned cells and the hold buffers' share, on the ECO's netlist
+.PHONY: eco-check-cells eco-scan-sim ci-early-eco
+
+eco-check-cells: $(ECO_FINAL)/$(DESIGN).v
+	@mkdir -p $(ECO_LOGS)
+	FLOW_BUILD=$(ECO_BUILD) CHECK_NETLIST=$< CHECK_TOP=$(DESIGN) $(PNR_RUN) flow/check_cells.tcl 2>&1 | tee $(ECO_LOGS)/check_cells.log
+
+# Scan flush through every chain of the ECO's netlist, whose chains are the
+# base's
+eco-scan-sim: $(ECO_FINAL)/$(DESIGN).v
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$< SCAN_DIR=$(ECO_BUILD)/scan
+
+# Constraints and taps of the CI flow's placed design, judged with the
+# updated kit's views
+ci-early-eco: $(BUILD)/6_detail_place.odb $(ECO_VIEWS)
+	@mkdir -p $(CI_DIR)
+	signoff run signoff/$(DESIGN)_eco.toml --early $(BUILD)/placed.def 2>&1 | tee $(CI_DIR)/signoff_early_eco.out
+	@tail -n 1 $(CI_DIR)/signoff_early_eco.out | grep -qE '$(SIGNOFF_ACCEPTED)'
+
+# Both modes at the slow and fast corners, one session each, on the base's
+# final layout and on the ECO's, at the updated capacitance
+ECO_TIMING_RUNS := $(foreach label,start final,$(foreach mode,func shift,$(foreach corner,slow fast,$(ECO_REPORTS)/timing_$(label)_$(mode)_$(corner).rpt)))
+
+define eco_timing
+	@mkdir -p $(ECO_LOGS)
+	$(ECO_ENV) ECO_TIMING_DB=$(1) ECO_TIMING_LABEL=$(2) MODE=$(3) CORNER=$(4) \
+	    $(PNR_RUN) eco/eco_timing.tcl > $(ECO_LOGS)/timing_$(2)_$(3)_$(4).log 2>&1
+	@head -n 1 $(ECO_REPORTS)/timing_$(2)_$(3)_$(4).rpt
+endef
+
+$(ECO_REPORTS)/timing_start_%.rpt: $(BUILD)/11_final.odb eco/eco_timing.tcl $(ECO_COMMON) $(SHIFT_SDC)
+	$(call eco_timing,$(BUILD)/11_final.odb,start,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)))
+
+$(ECO_REPORTS)/timing_final_%.rpt: $(ECO_BUILD)/3_eco_final.odb eco/eco_timing.tcl $(ECO_COMMON) $(SHIFT_SDC)
+	$(call eco_timing,$(ECO_BUILD)/3_eco_final.odb,final,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)))
+
+.PHONY: eco-timing
+eco-timing: $(ECO_TIMING_RUNS)

@@ -410,7 +410,65 @@ The delay gates (``sg13g2_dlygate4sd1_1``, ``sd2_1``, ``sd3_1``) and
 bans them, and replacing one delay gate would cost four or five changed
 instances in the ECO.
 
-10 Known weaknesses
+10 Kit-update ECO
+=================
+
+The kit update bans the three delay gates and ``sg13g2_buf_1``, and raises
+every routing layer's capacitance per unit length by 12% with resistance
+unchanged. The base design stays frozen: make rebuilds its final database
+from the frozen RTL and scripts, and the ECO is a script on that database,
+signed off as the level ``lingcod_agg_eco``. The update changes no function,
+so the ECO has no RTL or testbench patch.
+
+10.1 Derived views
+------------------
+
+The updated views are written at build time from the installed kit. The
+table below lists them.
+
+========================= ====================================================
+View                      Change from the kit
+========================= ====================================================
+Liberty, slow, typical,   the four banned cells removed, every other cell
+fast                      unchanged
+Extraction rules          coupling and fringe capacitance of every routing
+                          layer (Metal1 to TopMetal2) times 1.12, resistance
+                          tables unchanged
+Technology LEF            ``CPERSQDIST`` and ``EDGECAPACITANCE`` of every
+                          routing layer times 1.12
+Layer RC of the flow      layer and wire capacitance times 1.12
+========================= ====================================================
+
+The rules keep the kit's file name, ``IHP_rcx_patterns.rules``, because the
+sign-off derives its maximum and minimum RC from the nominal rules of that
+name (capacitance times 1.12 and 0.88). The updated slow corner therefore
+extracts 1.2544 times the kit's nominal capacitance and the fast corner
+0.9856 times, each 1.12 times the base at the same corner. A QA check compares
+every value with the kit's and extracts the routed base with both sets of
+rules.
+
+10.2 Repair
+-----------
+
+The ECO reads the base's final database with the updated Liberty at the slow
+and fast corners, replaces any banned instance by ``sg13g2_buf_2`` (the base
+has none, since it never used those cells), and extracts the layout with the
+updated rules. With the fillers removed and global routing in incremental
+mode, it repairs slew and load with the base's margins of 20%, then setup
+with 0.05 ns in hand and hold with 0.05 ns, using buffers of drive 2 and up
+and resizing. Kept cells are locked while the placer legalizes the new and
+resized ones. Every net on a pin of a changed or moved cell loses its wires
+and is routed again, the rest keep theirs. Fillers, the final DEF, netlist
+and GDS follow.
+
+The sign-off of the ECO holds the base's ports, pins and their order, the
+outline, the logic and the clock tree frozen, and a check of the project's
+own compares the macros' places and orientations and every supply wire
+with the base's. The changed share of standard-cell instances counts added,
+removed and resized instances against the base's 71,590 standard-cell
+instances (the final netlist without fillers).
+
+11 Known weaknesses
 ===================
 
 The points below were found by the models, the mutant check or reasoning,
