@@ -34,7 +34,7 @@ $(EQUIV_STAMPS)/reference.md5: $(RTL_FILES) $(SLOW_LIBS) $(MACRO_SLOW_LIBS) tool
 
 $(EQUIV_INPUTS)/reference.v: $(EQUIV_STAMPS)/reference.md5
 	@mkdir -p $(@D)
-	$(SYNTH) ref --top $(DESIGN) --names slang $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_SLOW_LIBS)) \
+	$(SYNTH) ref --top $(DESIGN) $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_SLOW_LIBS)) \
 	    $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) --threads $(THREADS) \
 	    --findings $(EQUIV_INPUTS)/reference.findings -o $@ $(RTL_FILES) \
 	    2>&1 | tee $(EQUIV_DIR)/reference.log

@@ -31,9 +31,7 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-# Bits of unpacked arrays are named by their place in the array, as the
-# RTL reader of the sign-off's register comparison names them
-read_rtl -top $top -arrays bits {*}$sources
+read_rtl -top $top {*}$sources
 link_design $top
 
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $sdc
