@@ -19,11 +19,3 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-# ----------------------------------------------------------------------------
-# Register pairing
-# ----------------------------------------------------------------------------
-
-[[retimed]]
-registers = ["u_ring.*", "u_bridge.*"]
-reason    = "synthesis names the flop behind ring_out_valid u_ring.stage_valid[9], so the register-by-register comparison of the ring domain loses its pairs; the equivalence checker proves the whole netlist equal to the RTL (make equiv)"
