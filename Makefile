@@ -487,9 +487,9 @@ define check_views
 	$(PNR_RUN) eco/check_views.tcl
 endef
 
-.PHONY: eco-views check-views check-views-fails
+.PHONY: eco-kit check-views check-views-fails
 
-eco-views: $(ECO_VIEWS)
+eco-kit: $(ECO_VIEWS)
 
 check-views: $(ECO_VIEWS) $(CHECK_VIEWS_ODB)
 	@mkdir -p $(ECO_BUILD)
@@ -550,10 +550,16 @@ $(ECO_FINAL)/$(DESIGN).gds: $(ECO_STAMPS)/eco_gds.md5
 	@mkdir -p $(ECO_LOGS)
 	$(GDS_RUN) flow/gds.py $(ECO_FINAL)/$(DESIGN).def $@ 2>&1 | tee $(ECO_LOGS)/gds.log
 
-.PHONY: eco eco-route eco-gds
+$(ECO_FINAL)/$(DESIGN).png: $(ECO_FINAL)/$(DESIGN).def flow/picture.tcl flow/picture.py
+	@mkdir -p $(ECO_LOGS)
+	PICTURE_DEF=$< PICTURE_LIST=$(ECO_BUILD)/picture.txt $(PNR_RUN) flow/picture.tcl 2>&1 | tee $(ECO_LOGS)/picture.log
+	PICTURE_WIDTH=1600 $(IMAGE_RUN) flow/picture.py $(ECO_BUILD)/picture.txt $@ 2>&1 | tee -a $(ECO_LOGS)/picture.log
+
+.PHONY: eco eco-route eco-gds eco-picture
 eco-route: $(ECO_BUILD)/2_eco_route.odb
 eco: $(ECO_BUILD)/3_eco_final.odb
 eco-gds: $(ECO_FINAL)/$(DESIGN).gds
+eco-picture: $(ECO_FINAL)/$(DESIGN).png
 
 # ----------------------------------------------------------------------------
 # Macros and grid kept

@@ -466,7 +466,7 @@ outline, the logic and the clock tree frozen, and a check of the project's
 own compares the macros' places and orientations and every supply wire
 with the base's. The changed share of standard-cell instances counts added,
 removed and resized instances against the base's 71,590 standard-cell
-instances (the final netlist without fillers).
+instances (the final netlist without fillers and macros).
 
 11 Known weaknesses
 ===================

@@ -49,8 +49,8 @@ reason = "the ECO repairs timing and loads on the base's routed layout, by sizin
 # ----------------------------------------------------------------------------
 
 # Standard-cell instances changed, as a share of the base's 71,590
-# standard-cell instances (final netlist without fillers, base rebuilt at
-# the ECO's start)
+# standard-cell instances: the final netlist of the signed-off base (run
+# signoff-04) without fillers and macros
 [[goal]]
 figure = "changed_instance_fraction"
 value  = "(cells_added + cells_removed + cells_resized) / 71590.0"
