@@ -73,3 +73,42 @@ watch.
 Not checked in this run: the sign-off command's full run, which is recorded
 separately, and the typical-corner Liberty view, which the flow does not yet
 write.
+
+Worst paths
+-----------
+
+The layout of commit 67d3d74 was rebuilt later from a clean worktree of that
+commit (``make final``), and the sign-off's timing check of that commit
+(``--only slack``) read +0.489 ns and +0.082 ns, the figures of signoff-01.
+The least slack over all path groups in each mode is listed below.
+
+===== ================== ========= ========================================================================
+Mode  Check              Slack     Start and end
+===== ================== ========= ========================================================================
+func  setup, slow        +0.489 ns ``rst_n`` to the reset of ``u_bridge.u_core_link_reset.stage2`` (recovery)
+func  hold, fast         +0.082 ns ``ring_in_data[3]`` to ``u_ring.stage_data[1][3]``
+shift setup, slow        +6.860 ns ``u_bridge.hold_wdata[26]`` to ``u_bridge.reg_wdata[26]`` (crossing bound)
+shift hold, fast         +0.082 ns ``ring_in_data[3]`` to ``u_ring.stage_data[1][3]``
+===== ================== ========= ========================================================================
+
+The setup figure is a recovery check. The reset input's delay counts from the
+mean clock arrival (2.716 ns), and ten slew buffers along the strip then take
+1.27 ns before the synchronizer's reset pin:
+
+::
+
+                                 3.3000    6.0161 ^ input external delay
+        1   24.2578    0.0615    0.0338    6.0500 ^ rst_n (in)
+        1   35.0026    0.0472    0.1335    6.1834 ^ load_slew16964/X (sg13g2_buf_8)
+        1   15.5720    0.0335    0.1122    7.3213 ^ load_slew17567/X (sg13g2_buf_8)
+        6   57.6679    0.1928    0.2485    7.5698 ^ _050112_/X (sg13g2_or2_2)
+                                 8.3330    8.3330   max_delay
+                                -0.2684    8.0646   library recovery time
+                                           0.4885   slack (MET)
+
+The worst data path of ``clk`` was +0.678 ns, in the FCS join's accumulator.
+Hold is set by the ring input, whose minimum delay is 0 ns from the mean
+``ring_clk`` arrival, with two hold buffers in front of the first stage. To
+gain margin, the reset input's buffer chain would be placed along a straight
+line from the pin to the synchronizers, and the ring input's hold buffers
+given a little more delay.

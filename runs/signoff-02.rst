@@ -46,3 +46,42 @@ accumulator among them) on 20,000 random cycles, as the sign-off allows for a
 restructured multiplier. Not run here: the other checks of a full run, among
 them DRC and LVS of this layout's GDS. The design is signed off only when one
 full run on one commit passes.
+
+Worst paths
+-----------
+
+The layout of commit b088965 was rebuilt later from a clean worktree of that
+commit, and the sign-off's timing check (``--only slack``) read +0.509 ns and
++0.090 ns, the figures above. The least slack over all path groups in each
+mode is listed below.
+
+===== ================== ========= ========================================================================
+Mode  Check              Slack     Start and end
+===== ================== ========= ========================================================================
+func  setup, slow        +0.509 ns ``u_rx.u_tracker.present0[2][2]`` to ``u_rx.u_tracker.parked[0]``
+func  hold, fast         +0.090 ns ``u_tx.u_queues.g_queue[15].first_q[5]`` to ``u_tx.u_packer.g_ready[15].first_q[5]``
+shift setup, slow        +7.165 ns ``u_bridge.hold_wdata[22]`` to ``u_bridge.reg_wdata[22]`` (crossing bound)
+shift hold, fast         +0.090 ns the same path as in func
+===== ================== ========= ========================================================================
+
+The setup path is the tracker's one-cycle window update: clock-to-Q 0.525 ns,
+then 28 cells over 6.43 ns, and a capture clock 0.318 ns earlier than the
+launch clock:
+
+::
+
+                       0.0609    0.0015    2.6969 ^ u_rx.u_tracker.present0[2][2]$_DFF_PP0_/CLK (sg13g2_sdfrbpq_1)
+        6   43.2326    0.2844    0.5250    3.2218 ^ u_rx.u_tracker.present0[2][2]$_DFF_PP0_/Q (sg13g2_sdfrbpq_1)
+        3   17.5191    0.4243    0.4403    5.7176 ^ _061853_/Y (sg13g2_a221oi_1)
+        1   20.6127    0.4868    0.4277    8.7231 ^ _082790_/Y (sg13g2_a221oi_1)
+                       0.2372    0.0005    9.6552 ^ u_rx.u_tracker.parked[0]$_DFF_PP0_/D (sg13g2_sdfrbpq_1)
+                       0.0603    0.0008   10.7119 ^ u_rx.u_tracker.parked[0]$_DFF_PP0_/CLK (sg13g2_sdfrbpq_1)
+                                -0.3850   10.1639   library setup time
+                                           0.5087   slack (MET)
+
+The hold path runs from Q to D with no cell between two registers behind
+different clock gates, whose capture clock arrives 0.158 ns late. To gain
+setup margin, the tracker's two capturing registers would take the clock of
+their source registers (useful skew of about 0.3 ns), and the weak
+``a221oi_1`` stages would be sized up, since the loop itself cannot be
+pipelined.
