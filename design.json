@@ -69,15 +69,15 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=classify,zero_loading +seed=2",
-      "+test=close_rules +seed=3",
+      "+test=classify,zero_loading,drop_pages +seed=2",
+      "+test=close_rules,queue_alike +seed=3",
       "+test=split,split_fill +seed=4",
-      "+test=reorder,window_resume +seed=5",
+      "+test=reorder,window_resume,every_source +seed=5",
       "+test=restart,two_sources +seed=6",
       "+test=fcs,cut_fragment +seed=7",
       "+test=ring +seed=8",
       "+test=resets,reset_cut +seed=9",
-      "+test=backpressure,bank_full +seed=10",
+      "+test=backpressure,bank_full,lane_full +seed=10",
       "+test=loopback +seed=11",
       "+test=protocol +seed=12"
     ]

@@ -482,11 +482,23 @@ and are not resolved.
 * The page reserve and the progress argument of the receive lanes assume that
   each channel delivers a source's fragments in order and that an aggregate's
   two fragments together hold at most 512 payload words.
-* Four mutants of 30 over all modules and two of 20 in control logic survive
-  the testbench: a hold-timer pick in the packer, one bit of a ready-list
-  frame count, a free-map compare in receive lane 0, the page pool's
-  whole-frame free on a drop, the distributor's cut-page compare and one bit
-  of a re-base in the tracker. Each needs a sharper test.
+* The testbench catches every mutant of 30 over all modules and 19 of 20 in
+  control logic. The survivor is equivalent to the design, but the proof of
+  the mutant check does not finish on it. It holds the distributor's cut-page
+  compare (``walk_index == cut_data[8:4]``) at 1 where it enables the write
+  of ``cut_word_in_page``, so the walk also writes the register on the pages
+  of the cut frame before the cut page. The value is ``cut_data[3:0]`` on
+  each of them, because the cut offset does not change within a frame. The
+  walk of a pair with payload on both channels ends on the cut page, or on
+  the sub-header where the cut falls, and there both versions write the same
+  value. Nothing writes the register between the end of the walk and
+  ``job_start``, the only cycle in which the channel 1 reader takes it. The
+  two can therefore hold different values only after the walk of a single
+  fragment, and the next reader to start is then a single fragment's, which
+  takes 0 instead, or an empty channel 1 half, which sends its header and
+  fill words without using the word position, or a pair with payload on both
+  channels, whose walk writes the register again. No port differs in any
+  cycle.
 * After a reorder timeout the held aggregates are released one at a time.
   A fragment that arrives 16 or more ahead of the base before the window has
   emptied is rejected, so a sender that kept sending loses that aggregate

@@ -2902,6 +2902,292 @@ module lingcod_agg_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Every queue: frame limit and hold timer
+  // --------------------------------------------------------------------------
+
+  // True when both frames left in one aggregate
+  function automatic bit same_aggregate(eth_frame a, eth_frame b);
+    foreach (tx.seen[i]) begin
+      bit has_a = 0;
+      bit has_b = 0;
+      foreach (tx.seen[i].frame_tags[k]) begin
+        if (tx.seen[i].frame_tags[k] == a.tag())
+          has_a = 1;
+        if (tx.seen[i].frame_tags[k] == b.tag())
+          has_b = 1;
+      end
+      if (has_a)
+        return has_b;
+    end
+    return 0;
+  endfunction
+
+  task automatic test_queue_alike();
+    int marker;
+    int closed [QUEUES];
+    int joins = 0;
+    int splits = 0;
+    int last_join = 0;
+
+    watchdog_cycles = 60000;
+    configure(3, 2048, 17, 400, 16'h0100);
+    for (int i = 0; i < nodes; i++)
+      program_node(i, node_mac(i), (i % 2) ? 0 : 300, (i % 2) ? 300 : 0);
+
+    // Frame limit 17 on both queues of every node, each aggregate whole on
+    // one channel
+    marker = tx.seen.size();
+    for (int n = 0; n < nodes; n++)
+      for (int high = 0; high < 2; high++)
+        repeat (17)
+          send_frame(frame_to(node_mac(n), 64, high ? 5 : -1));
+    wait_ingress();
+    wait_sent(4000, "queue_alike");
+    foreach (closed[q])
+      closed[q] = 0;
+    for (int i = marker; i < tx.seen.size(); i++) begin
+      agg_record r = tx.seen[i];
+      if (r.frame_tags.size() != 17)
+        fail($sformatf("queue_alike: aggregate for node %0d class %0d holds %0d frames, frame limit 17",
+                       r.dst, r.prio, r.frame_tags.size()));
+      closed[2 * r.dst + r.prio]++;
+    end
+    for (int q = 0; q < 2 * nodes; q++)
+      if (closed[q] != 1)
+        fail($sformatf("queue_alike: %0d aggregates for node %0d class %0d, expected 1", closed[q], q / 2, q % 2));
+
+    // The hold time counts 16-cycle units on one time base, so two aggregates
+    // opened 16 cycles apart close alike. Nodes 0 and 1 each get an opening
+    // frame and a second one d cycles later, for d across the end of the hold.
+    reg_write(REG_AGG_LIMITS, 32'h001F_0800);
+    reg_write(REG_HOLD_TIME, 3);
+    for (int d = 34; d <= 60; d++) begin
+      eth_frame first [2];
+      eth_frame second [2];
+      bit       joined [2];
+      foreach (first[n]) begin
+        first[n]  = frame_to(node_mac(n), 64, -1);
+        second[n] = frame_to(node_mac(n), 64, -1);
+      end
+      do
+        @(negedge clk);
+      while (cycle % 16 != 0);
+      send_frame(first[0]);
+      send_frame(first[1]);
+      repeat (d)
+        @(negedge clk);
+      send_frame(second[0]);
+      send_frame(second[1]);
+      wait_ingress();
+      wait_sent(2000, "queue_alike");
+      foreach (joined[n])
+        joined[n] = same_aggregate(first[n], second[n]);
+      if (joined[0] != joined[1])
+        fail($sformatf("queue_alike: second frame %0d cycles after the first %s node 0's aggregate but %s node 1's",
+                       d, joined[0] ? "joined" : "missed", joined[1] ? "joined" : "missed"));
+      if (joined[1]) begin
+        joins++;
+        last_join = d;
+      end else
+        splits++;
+    end
+    $display("queue_alike: hold time 3, second frame joined at %0d of 27 delays, the last at %0d cycles",
+             joins, last_join);
+    if (joins == 0 || splits == 0)
+      fail($sformatf("queue_alike: hold sweep gave %0d joins and %0d separate aggregates", joins, splits));
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Frame buffer pages after dropped frames
+  // --------------------------------------------------------------------------
+
+  // Six queues of nodes 1, 2 and 4, each given at most two frames, so that
+  // none is full
+  function automatic eth_frame held_frame(int queue, int length);
+    return frame_to(node_mac(queue < 4 ? 1 + queue / 2 : 4), length, (queue % 2) ? 7 : -1);
+  endfunction
+
+  function automatic eth_frame dropped_frame(int kind);
+    case (kind % 3)
+      0:       return frame_to(node_mac(9), 1518, -1);
+      1:       return frame_to(node_mac(1), 1519, -1);
+      default: return frame_to(node_mac(3), 1518, 6);
+    endcase
+  endfunction
+
+  // Frames held while both channels stall raise the fill level 24 pages at a
+  // time, and a frame dropped at each level first takes the 24 pages above
+  // it. A last drop takes the pages left at the top. The second pass starts
+  // 11 pages higher, so that a page that begins a dropped frame in one pass
+  // lies inside one in the other. At the end the buffer must take frames of
+  // all 256 pages.
+  task automatic test_drop_pages();
+    int accepted = 0;
+
+    watchdog_cycles = 90000;
+    configure(2, 2048, 31, 40, 16'h0100);
+    program_node(1, node_mac(1), 300, 300);
+    program_node(2, node_mac(2), 300, 300);
+    program_node(3, node_mac(3), 0, 0);
+    program_node(4, node_mac(4), 300, 300);
+
+    for (int pass = 0; pass < 2; pass++) begin
+      tx0_sink.ready_percent = 0;
+      tx1_sink.ready_percent = 0;
+      if (pass == 1) begin
+        send_frame(held_frame(5, 700));
+        accepted++;
+      end
+      for (int k = 0; k < 10; k++) begin
+        send_frame(dropped_frame(k));
+        send_frame(held_frame(k / 2, 1518));
+        accepted++;
+      end
+      send_frame(frame_to(node_mac(9), pass == 0 ? 1000 : 300, -1));
+      wait_ingress();
+      expect_count(COUNT_TX_NO_BUFFER, 0, $sformatf("drop_pages: pass %0d", pass));
+      tx0_sink.ready_percent = 100;
+      tx1_sink.ready_percent = 100;
+      wait_sent(8000, "drop_pages");
+    end
+    expect_count(COUNT_TX_NO_MATCH, 10, "drop_pages");
+    expect_count(COUNT_TX_BAD_LENGTH, 6, "drop_pages");
+    expect_count(COUNT_TX_NO_LOADING, 6, "drop_pages");
+
+    // Ten frames of 24 pages and one of 16
+    tx0_sink.ready_percent = 0;
+    tx1_sink.ready_percent = 0;
+    for (int k = 0; k < 10; k++)
+      send_frame(held_frame(k / 2, 1518));
+    send_frame(held_frame(5, 1000));
+    accepted += 11;
+    wait_ingress();
+    expect_count(COUNT_TX_FRAMES, accepted, "drop_pages: all pages held");
+    expect_count(COUNT_TX_NO_BUFFER, 0, "drop_pages: all pages held");
+    tx0_sink.ready_percent = 100;
+    tx1_sink.ready_percent = 100;
+    wait_sent(8000, "drop_pages");
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Every page of each receive channel
+  // --------------------------------------------------------------------------
+
+  task automatic wait_channel(int c, int limit, string what);
+    longint since = cycle;
+    while ((rx_plan[c].size() > 0 || !(c == 0 ? peer0.idle() : peer1.idle())) && cycle - since < limit)
+      @(posedge clk);
+    if (rx_plan[c].size() > 0 || !(c == 0 ? peer0.idle() : peer1.idle()))
+      fail($sformatf("%s: channel %0d has not taken its fragments after %0d cycles", what, c, limit));
+  endtask
+
+  // Two sources at their window bases fill one channel's 64 pages: 510 payload
+  // words take 33 pages and 480 take 31, with the 16-byte trailers. Their other
+  // halves follow once the channel is full. Two rounds, so that every page is
+  // used again after its first release.
+  task automatic test_lane_full();
+    peer_node big = new(4, 1000, 200, 200);
+    peer_node rest = new(5, 2000, 200, 200);
+    int       share_big [2] = '{510, 2};
+    int       share_rest [2] = '{480, 16};
+
+    watchdog_cycles = 60000;
+    configure(1, 2048, 31, 4, 16'h0400);
+    for (int c = 0; c < 2; c++)
+      for (int round = 0; round < 2; round++) begin
+        aggregate a = new;
+        aggregate b = new;
+        fragment  a0;
+        fragment  a1;
+        fragment  b0;
+        fragment  b1;
+        string    what = $sformatf("lane_full: channel %0d round %0d", c, round);
+        a.add(frame_to(node_mac(4), 1518, -1));
+        a.add(frame_to(node_mac(4), 520, -1));
+        b.add(frame_to(node_mac(5), 1518, -1));
+        b.add(frame_to(node_mac(5), 456, -1));
+        big.send_cut(a, regs.node_id[3:0], 0, share_big[c], 0, 0, a0, a1);
+        rest.send_cut(b, regs.node_id[3:0], 0, share_rest[c], 0, 0, b0, b1);
+        if (c == 0) begin
+          push_pair(a0, null);
+          push_pair(b0, null);
+        end else begin
+          push_pair(null, a1);
+          push_pair(null, b1);
+        end
+        wait_channel(c, 3000, what);
+        wait_cycles(20);
+        reg_expect(REG_STATUS, c == 0 ? (32'd64 << 16) | 32'd256 : (32'd64 << 9) | 32'd256);
+        if (c == 0) begin
+          push_pair(null, a1);
+          push_pair(null, b1);
+        end else begin
+          push_pair(a0, null);
+          push_pair(b0, null);
+        end
+        wait_quiet(200, 10000);
+        reg_expect(REG_STATUS, STATUS_IDLE);
+      end
+    expect_list(rx.released[4], '{1000, 1001, 1002, 1003}, "lane_full: released for source 4");
+    expect_list(rx.released[5], '{2000, 2001, 2002, 2003}, "lane_full: released for source 5");
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Window re-bases on channel 1 for every source
+  // --------------------------------------------------------------------------
+
+  // Steps for every source at once: 0 channel 1 first on a window not yet
+  // synchronized, 1 and 2 in order, 3 a restart with channel 1 first, 4 and 5
+  // in order, 6 a jump of 100 numbers with channel 1 first on an empty window,
+  // 7 in order.
+  task automatic test_every_source();
+    peer_node peers[$];
+    int       want [SOURCES][$];
+
+    watchdog_cycles = 60000;
+    configure(2, 2048, 31, 4, 16'h0100);
+    for (int s = 0; s < nodes; s++) begin
+      peer_node p = new(s, rnd.range(100, 3900), 200, 200);
+      peers.push_back(p);
+    end
+    for (int step = 0; step < 8; step++) begin
+      fragment f0 [$];
+      fragment f1 [$];
+      bit      channel1_first = step == 0 || step == 3 || step == 6;
+      if (channel1_first)
+        wait_quiet(50, 20000);
+      foreach (peers[s]) begin
+        fragment a;
+        fragment b;
+        if (step == 3)
+          peers[s].restart();
+        if (step == 6)
+          peers[s].seq = (peers[s].seq + 100) % 4096;
+        want[s].push_back(peers[s].seq);
+        peers[s].send(small_aggregate(s), regs.node_id[3:0], rnd.range(0, 1), a, b);
+        f0.push_back(a);
+        f1.push_back(b);
+      end
+      foreach (f1[s])
+        rx_plan[1].push_back(forced(f1[s]));
+      if (channel1_first)
+        wait_channel(1, 4000, "every_source");
+      foreach (f0[s])
+        rx_plan[0].push_back(forced(f0[s]));
+      wait_plan(0);
+    end
+    wait_quiet(200, 20000);
+    for (int s = 0; s < nodes; s++)
+      expect_list(rx.released[s], want[s], $sformatf("every_source: released for source %0d", s));
+    expect_count(COUNT_RX_REJECTED, 0, "every_source");
+    expect_count(COUNT_RX_TIMEOUTS, 0, "every_source");
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Main
   // --------------------------------------------------------------------------
 
@@ -3017,6 +3303,11 @@ module lingcod_agg_tb;
           wait (review_done);
           review_go = 0;
           wait (!review_done);
+        end else if (sweep_case(name)) begin
+          sweep_go = 1;
+          wait (sweep_done);
+          sweep_go = 0;
+          wait (!sweep_done);
         end else
           fail($sformatf("unknown test %s", name));
     endcase
@@ -3051,6 +3342,31 @@ module lingcod_agg_tb;
     review_done = 1;
     wait (!review_go);
     review_done = 0;
+  end
+
+  // Sweeps over every queue, source and page, in a third process
+  bit sweep_go;
+  bit sweep_done;
+
+  function automatic bit sweep_case(string name);
+    case (name)
+      "queue_alike", "drop_pages", "lane_full", "every_source": return 1;
+      default:                                                 return 0;
+    endcase
+  endfunction
+
+  initial forever begin
+    wait (sweep_go);
+    case (current_test)
+      "queue_alike":  test_queue_alike();
+      "drop_pages":   test_drop_pages();
+      "lane_full":    test_lane_full();
+      "every_source": test_every_source();
+      default: ;
+    endcase
+    sweep_done = 1;
+    wait (!sweep_go);
+    sweep_done = 0;
   end
 
 endmodule
