@@ -158,9 +158,11 @@ case of this list that applies:
    (``TX_NO_MATCH``). Where several valid entries match, the lowest index is
    used.
 3. The matching entry has b0 + b1 = 0 (``TX_NO_LOADING``).
-4. The frame buffer has no free page for it, or its queue can take no further
-   aggregate (``TX_NO_BUFFER``). A queue holds at most two closed aggregates
-   that wait to be sent, and a frame that would close a third is dropped.
+4. The frame buffer has no free page for it, or its queue has no room for
+   it (``TX_NO_BUFFER``). A queue holds one closed aggregate that waits to be
+   sent beside the aggregate that it fills. While a closed aggregate waits,
+   a frame that would close the aggregate being filled, or that arrives
+   after that aggregate has closed, needs a third aggregate and is dropped.
 
 Any other frame is accepted (``TX_FRAMES``) and queued for the destination
 node (the index of the matching entry) and its class. The node table in force
@@ -187,6 +189,9 @@ holds the frame limit, or when it could not take even a 64-byte frame
 * the free pages of the frame buffer fall below 24, in which case the
   aggregate that was opened first among the open ones is closed, one each
   cycle while the condition holds.
+
+One divider counts the 16-cycle units for all queues, so two aggregates that
+open in the same unit with the same hold time close in the same unit.
 
 Closed aggregates are sent one at a time. High-class aggregates go before any
 low-class one. Within a class, nodes are served round robin, and each queue
