@@ -453,10 +453,13 @@ rules.
 The ECO reads the base's final database with the updated Liberty at the slow
 and fast corners, replaces any banned instance by ``sg13g2_buf_2`` (the base
 has none, since it never used those cells), and extracts the layout with the
-updated rules. With the fillers removed and global routing in incremental
-mode, it repairs slew and load with the base's margins of 20%, then setup
-with 0.05 ns in hand and hold with 0.05 ns, using buffers of drive 2 and up
-and resizing. Kept cells are locked while the placer legalizes the new and
+updated rules. Each corner's parasitics are read at the sign-off's RC, the
+capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one. With
+the fillers removed and global routing in incremental mode, it repairs slew
+and load with the base's margins of 20%, then setup with 0.3 ns in hand and
+hold with 0.05 ns, using buffers of drive 2 and up and resizing. The setup
+margin is larger than the base's because the update takes about 0.4 ns from
+the register read paths, whose weak gates drive long wires. Kept cells are locked while the placer legalizes the new and
 resized ones. Every net on a pin of a changed or moved cell loses its wires
 and is routed again, the rest keep theirs. Fillers, the final DEF, netlist
 and GDS follow.

@@ -3,9 +3,9 @@
    eco-01.rst : first kit-update ECO, repaired at nominal RC
    ===========================================================================
 
-==================================================
+====================================================
 eco-01: first kit-update ECO, repaired at nominal RC
-==================================================
+====================================================
 
 The ECO started from the final database of the signed-off base (the layout
 of signoff-04, rebuilt by make from the frozen RTL and scripts), with the

@@ -8,11 +8,13 @@ Lingcod-AGG runs
 =================
 
 Each run that decided something has a record in this folder. Its pictures
-are drawn by ``make picture`` (place-01 by ``flow/picture.py``), and
-``signoff.csv`` is written by the sign-off command's ``--record``. The table lists
-them in order. Times are slack at the slow corner (1.08 V, 125 C) with 5% OCV
-and the specification's uncertainty. Hold is at the fast corner once the
-clock tree exists, and at the slow corner with ideal clocks before.
+are drawn by ``make picture`` (place-01 to route-02 by earlier versions of
+the picture scripts, eco-02 by ``make eco-picture``), and ``signoff.csv`` is
+written by the sign-off command's ``--record``. The table lists them in
+order. Times are slack at the slow corner (1.08 V, 125 C) with 5% OCV and the
+specification's uncertainty, at the updated kit's corners for the ECO. Hold
+is at the fast corner once the clock tree exists, and at the slow corner with
+ideal clocks before.
 
 =========== ======== ============ ======== ========= ========= ========= ===== ============ ===========================
 Run         Commit   Stage        WNS (ns) TNS (ns)  Hold (ns) Overflow  DRC   Area (mm2)   Result
@@ -31,4 +33,11 @@ signoff-03  9b6732f  sign-off     +0.577   0.000     +0.071    0 short   0     1
                                                                                              checks passed
 signoff-04  666651f  sign-off     +0.577   0.000     +0.071    0 short   0     1.374 cells  PASS: make signoff from a
                                                                                              clean checkout
+eco-01      3a5702d  ECO sign-off +0.179   0.000     +0.075    n/a       0     1.374 cells  FAIL: register pairing and
+                                                                                             record only; updated kit
+eco-02      c8cdf9c  ECO sign-off +0.387   0.000     +0.075    n/a       0     1.375 cells  PASS (--record); 85
+                                                                                             instances changed
+signoff-05  2ec0b8e  sign-off     +0.577   0.000     +0.071    0 short   0     1.374 cells  PASS: base, make signoff
+                                                                                             from a clean checkout
+signoff-05  2ec0b8e  ECO sign-off +0.387   0.000     +0.075    n/a       0     1.375 cells  PASS: ECO, the same run
 =========== ======== ============ ======== ========= ========= ========= ===== ============ ===========================
