@@ -280,26 +280,119 @@ check-cells-fails:
 # ----------------------------------------------------------------------------
 
 # One session a corner: with several loaded, the fast model would take the
-# slow corner's delays. The slow session also writes the abstract and the
-# functional constraints, and one more session those of scan shift.
-$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/11_final.odb flow/views.tcl $(CORNER_FLOW) $(SETTINGS)/routing.tcl
-	@mkdir -p $(LOGS)
-	CORNER=$* MODE=func $(PNR_RUN) flow/views.tcl 2>&1 | tee $(LOGS)/views_$*.log
-
-$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_func.sdc: $(VIEWS)/$(DESIGN)_slow.lib ;
-
-$(VIEWS)/$(DESIGN)_shift.sdc: $(BUILD)/11_final.odb flow/views.tcl $(CORNER_FLOW) $(SETTINGS)/routing.tcl $(SHIFT_SDC)
-	@mkdir -p $(LOGS)
-	CORNER=slow MODE=shift $(PNR_RUN) flow/views.tcl 2>&1 | tee $(LOGS)/views_shift.log
-
-$(VIEWS)/$(DESIGN).v: $(FINAL)/$(DESIGN).v
-	@mkdir -p $(@D)
-	cp $< $@
-
+# slow corner's delays. The slow session also writes the abstract, the
+# netlists and the functional constraints, and one more session those of
+# scan shift. Each level gives its final database, extraction rules, layer
+# RC and technology LEF, and its Liberty through the corner variables.
 VIEW_CORNERS := slow typ fast
-VIEW_FILES   := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) \
-                $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc \
-                $(VIEWS)/$(DESIGN).v $(FINAL)/$(DESIGN).gds
+VIEW_SOURCES := flow/views.tcl flow/corner_rc.tcl $(CORNER_FLOW) $(SETTINGS)/routing.tcl
+FLOW_RULES   := $(PLATFORM_DIR)/rcx_patterns.rules
+FLOW_RC      := $(PLATFORM_DIR)/setRC.tcl
+
+BASE_VIEW_ENV = VIEWS_DB=$(BUILD)/11_final.odb VIEWS_DIR=$(VIEWS) VIEWS_RULES=$(FLOW_RULES) VIEWS_LAYER_RC=$(FLOW_RC) \
+                VIEWS_TECH_LEF=$(TECH_LEF)
+
+# Views of one corner and mode: level's environment, corner, mode, log
+define view_session
+	@mkdir -p $(dir $(4))
+	$(1) CORNER=$(2) MODE=$(3) $(PNR_RUN) flow/views.tcl 2>&1 | tee $(4)
+endef
+
+# The files that each level hands over, by its views folder and GDS
+view_files = $(foreach corner,$(VIEW_CORNERS),$(1)/$(DESIGN)_$(corner).lib $(1)/$(DESIGN)_$(corner).spef) \
+             $(1)/$(DESIGN).lef $(1)/$(DESIGN).v $(1)/$(DESIGN).pg.v \
+             $(1)/$(DESIGN)_func.sdc $(1)/$(DESIGN)_shift.sdc $(2)
+
+$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/11_final.odb $(VIEW_SOURCES) $(FLOW_RULES) $(FLOW_RC) $(TECH_LEF)
+	$(call view_session,$(BASE_VIEW_ENV),$*,func,$(LOGS)/views_$*.log)
+
+$(VIEWS)/$(DESIGN)_%.spef: $(VIEWS)/$(DESIGN)_%.lib ;
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).pg.v $(VIEWS)/$(DESIGN)_func.sdc: $(VIEWS)/$(DESIGN)_slow.lib ;
+
+$(VIEWS)/$(DESIGN)_shift.sdc: $(BUILD)/11_final.odb $(VIEW_SOURCES) $(FLOW_RULES) $(FLOW_RC) $(TECH_LEF) $(SHIFT_SDC)
+	$(call view_session,$(BASE_VIEW_ENV),slow,shift,$(LOGS)/views_shift.log)
+
+VIEW_FILES := $(call view_files,$(VIEWS),$(FINAL)/$(DESIGN).gds)
+
+# ----------------------------------------------------------------------------
+# Hand-off check
+# ----------------------------------------------------------------------------
+
+# Pins and antenna areas of the abstract against the final layout, and at
+# each corner the model's arcs and port slack against flat timing of the
+# final database with that corner's SPEF view. One session a corner times
+# the layout, and one more the model alone. Arguments: the level's view
+# environment, its views folder, the check's folder and the corners.
+define check_handoff
+	@rm -rf $(3)
+	@mkdir -p $(3)
+	@for corner in $(4); do \
+	    for step in flat model; do \
+	        $(1) VIEWS_DIR=$(2) HANDOFF_DIR=$(3) CORNER=$$corner HANDOFF_STEP=$$step \
+	            $(PNR_RUN) flow/check_handoff.tcl > $(3)/$${step}_$$corner.log 2>&1; \
+	        grep -E '^(pass|FAIL) ' $(3)/$${step}_$$corner.log || true; \
+	    done; \
+	done
+	@status=0; \
+	for corner in $(4); do \
+	    for step in flat model; do \
+	        report=$(3)/check_$${step}_$$corner.rpt; \
+	        if [ "$$(tail -n 1 $$report 2>/dev/null)" != end ]; then \
+	            echo "$@: $$report is missing or unfinished, see $(3)/$${step}_$$corner.log"; status=1; \
+	        fi; \
+	    done; \
+	done; \
+	if grep -q '^FAIL' $(3)/check_*.rpt; then status=1; fi; \
+	if [ $$status -ne 0 ]; then echo "$@: FAIL"; exit 1; fi
+	@echo "$@: PASS, per-port slack in $(3)/timing_*.txt"
+endef
+
+HANDOFF_CHECK := flow/check_handoff.tcl flow/corner_rc.tcl $(CORNER_FLOW)
+
+# A damaged copy of a level's views: one pin moved to the west edge in the
+# abstract, one setup arc taken out of the slow model and another port's
+# hold made 50 ps longer there
+HANDOFF_BAD_PIN  := s_axis_tdata[0]
+HANDOFF_BAD_ARC  := bb0_rx_valid
+HANDOFF_BAD_HOLD := s_axis_tvalid
+
+define damage_views
+	@rm -rf $(2)
+	@mkdir -p $(2)
+	@for file in $(1)/*; do ln -s $$(realpath $$file) $(2)/; done
+	$(TCLSH) tests/cases/damage_views.tcl $(1) $(2) $(DESIGN) '$(HANDOFF_BAD_PIN)' $(HANDOFF_BAD_ARC) $(HANDOFF_BAD_HOLD)
+endef
+
+# The check must fail on the damaged copy, for those three faults alone.
+# Arguments: the target that checks the copy, and its check folder.
+define check_handoff_fails
+	@if $(MAKE) --no-print-directory $(1) > $(2).log 2>&1; then \
+	    echo "$@: the check passed the damaged views"; exit 1; \
+	fi
+	@grep -h '^FAIL' $(2)/check_*.rpt | tee $(2)/failures.txt
+	@grep ' lef ' $(2)/failures.txt | grep -F '$(HANDOFF_BAD_PIN) ' | grep -qF 'side {west}, the layout' || \
+	    { echo "$@: the moved pin was not seen"; exit 1; }
+	@grep ' arcs ' $(2)/failures.txt | grep -F '$(HANDOFF_BAD_ARC) ' | grep -qF 'clk max: no arc in the model' || \
+	    { echo "$@: the missing arc was not seen"; exit 1; }
+	@grep ' timing ' $(2)/failures.txt | grep -F '$(HANDOFF_BAD_HOLD) ' | grep -qF 'clk min: model slack' || \
+	    { echo "$@: the longer hold was not seen"; exit 1; }
+	@if grep -v -F -e '$(HANDOFF_BAD_PIN) ' -e '$(HANDOFF_BAD_ARC) ' -e '$(HANDOFF_BAD_HOLD) ' -e ' pins ' -e ' ports ' -e ' input_min ' $(2)/failures.txt; then \
+	    echo "$@: the check failed for other reasons too"; exit 1; \
+	fi
+	@echo "$@: the check rejects the moved pin, the missing arc and the longer hold, as it must"
+endef
+
+.PHONY: check-handoff check-handoff-bad check-handoff-fails
+
+check-handoff: $(VIEW_FILES) $(HANDOFF_CHECK)
+	$(call check_handoff,$(BASE_VIEW_ENV),$(VIEWS),$(BUILD)/handoff,$(VIEW_CORNERS))
+
+check-handoff-bad: $(VIEW_FILES) $(HANDOFF_CHECK) tests/cases/damage_views.tcl
+	$(call damage_views,$(VIEWS),$(BUILD)/handoff_bad_views)
+	$(call check_handoff,$(BASE_VIEW_ENV),$(BUILD)/handoff_bad_views,$(BUILD)/handoff_bad,slow)
+
+check-handoff-fails:
+	$(call check_handoff_fails,check-handoff-bad,$(BUILD)/handoff_bad)
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -324,13 +417,21 @@ views: $(VIEW_FILES)
 # The whole flow from synthesis to GDS and the views, the ECO on the base's
 # final layout, the project's own checks, then sign-off of both levels. The
 # ECO is judged even when the base fails, and either failure fails the run.
-SIGNOFF_BASE_CHECKS := check-cells check-cells-fails check-floorplan scan-sim scan-sim-fails xsim xsim-fails
-SIGNOFF_ECO_CHECKS  := eco-timing eco-check-cells check-kept check-kept-fails check-views check-views-fails eco-scan-sim
+SIGNOFF_BASE_CHECKS := check-cells check-cells-fails check-floorplan scan-sim scan-sim-fails xsim xsim-fails \
+                       check-handoff check-handoff-fails
+SIGNOFF_ECO_CHECKS  := eco-timing eco-check-cells check-kept check-kept-fails check-views check-views-fails eco-scan-sim \
+                       eco-check-handoff eco-check-handoff-fails
 
-signoff: gds views clock-report eco-gds $(SIGNOFF_BASE_CHECKS) $(SIGNOFF_ECO_CHECKS)
+# The two sign-off runs go side by side, which the machine's memory allows
+# at this size, and their outputs are shown in turn.
+signoff: gds views clock-report eco-gds eco-views $(SIGNOFF_BASE_CHECKS) $(SIGNOFF_ECO_CHECKS)
+	@mkdir -p build/signoff
 	@status=0; \
-	$(SIGNOFF_RUN) signoff/$(DESIGN).toml || status=1; \
-	$(SIGNOFF_RUN) signoff/$(DESIGN)_eco.toml || status=1; \
+	$(SIGNOFF_RUN) signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) > build/signoff/$(DESIGN).out 2>&1 & base=$$!; \
+	$(SIGNOFF_RUN) signoff/$(DESIGN)_eco.toml $(SIGNOFF_FLAGS) > build/signoff/$(DESIGN)_eco.out 2>&1 & eco=$$!; \
+	wait $$base || status=1; \
+	wait $$eco || status=1; \
+	cat build/signoff/$(DESIGN).out build/signoff/$(DESIGN)_eco.out; \
 	exit $$status
 
 clean:
@@ -531,7 +632,7 @@ define eco_stage
 	$(ECO_ENV) $(PNR_RUN) $(1) 2>&1 | tee $(ECO_LOGS)/$(notdir $(basename $(1))).log
 endef
 
-ECO_COMMON := eco/eco_common.tcl $(CORNER_FLOW) $(SETTINGS)/repair.tcl $(SETTINGS)/routing.tcl $(ECO_VIEWS)
+ECO_COMMON := eco/eco_common.tcl flow/corner_rc.tcl $(CORNER_FLOW) $(SETTINGS)/repair.tcl $(SETTINGS)/routing.tcl $(ECO_VIEWS)
 
 $(ECO_STAMPS)/eco_route.md5: $(BUILD)/11_final.odb eco/eco_route.tcl $(ECO_COMMON) FORCE
 	$(stamp)
@@ -560,6 +661,43 @@ eco-route: $(ECO_BUILD)/2_eco_route.odb
 eco: $(ECO_BUILD)/3_eco_final.odb
 eco-gds: $(ECO_FINAL)/$(DESIGN).gds
 eco-picture: $(ECO_FINAL)/$(DESIGN).png
+
+# ----------------------------------------------------------------------------
+# ECO hand-off views
+# ----------------------------------------------------------------------------
+
+# The base's view sessions on the ECO's final database, with the updated
+# kit's Liberty, extraction rules, layer RC and technology LEF
+ECO_HANDOFF  := $(ECO_BUILD)/views
+ECO_VIEW_ENV  = $(ECO_ENV) VIEWS_DB=$(ECO_BUILD)/3_eco_final.odb VIEWS_DIR=$(ECO_HANDOFF) \
+                VIEWS_RULES=$(ECO_RULES) VIEWS_LAYER_RC=$(ECO_LAYER_RC) VIEWS_TECH_LEF=$(ECO_TECH_LEF)
+
+$(ECO_HANDOFF)/$(DESIGN)_%.lib: $(ECO_BUILD)/3_eco_final.odb $(VIEW_SOURCES) $(ECO_VIEWS)
+	$(call view_session,$(ECO_VIEW_ENV),$*,func,$(ECO_LOGS)/views_$*.log)
+
+$(ECO_HANDOFF)/$(DESIGN)_%.spef: $(ECO_HANDOFF)/$(DESIGN)_%.lib ;
+$(ECO_HANDOFF)/$(DESIGN).lef $(ECO_HANDOFF)/$(DESIGN).v $(ECO_HANDOFF)/$(DESIGN).pg.v $(ECO_HANDOFF)/$(DESIGN)_func.sdc: $(ECO_HANDOFF)/$(DESIGN)_slow.lib ;
+
+$(ECO_HANDOFF)/$(DESIGN)_shift.sdc: $(ECO_BUILD)/3_eco_final.odb $(VIEW_SOURCES) $(ECO_VIEWS) $(SHIFT_SDC)
+	$(call view_session,$(ECO_VIEW_ENV),slow,shift,$(ECO_LOGS)/views_shift.log)
+
+ECO_VIEW_FILES := $(call view_files,$(ECO_HANDOFF),$(ECO_FINAL)/$(DESIGN).gds)
+
+.PHONY: eco-views
+eco-views: $(ECO_VIEW_FILES)
+
+# The base's hand-off check on the ECO's views and final database
+.PHONY: eco-check-handoff eco-check-handoff-bad eco-check-handoff-fails
+
+eco-check-handoff: $(ECO_VIEW_FILES) $(HANDOFF_CHECK)
+	$(call check_handoff,$(ECO_VIEW_ENV),$(ECO_HANDOFF),$(ECO_BUILD)/handoff,$(VIEW_CORNERS))
+
+eco-check-handoff-bad: $(ECO_VIEW_FILES) $(HANDOFF_CHECK) tests/cases/damage_views.tcl
+	$(call damage_views,$(ECO_HANDOFF),$(ECO_BUILD)/handoff_bad_views)
+	$(call check_handoff,$(ECO_VIEW_ENV),$(ECO_BUILD)/handoff_bad_views,$(ECO_BUILD)/handoff_bad,slow)
+
+eco-check-handoff-fails:
+	$(call check_handoff_fails,eco-check-handoff-bad,$(ECO_BUILD)/handoff_bad)
 
 # ----------------------------------------------------------------------------
 # Macros and grid kept

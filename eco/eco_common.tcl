@@ -8,6 +8,7 @@
 set flow_dir [file join [file dirname [info script]] .. flow]
 source [file join $flow_dir common.tcl]
 source [file join $flow_dir corners.tcl]
+source [file join $flow_dir corner_rc.tcl]
 source [file join $flow_dir settings repair.tcl]
 source [file join $flow_dir settings routing.tcl]
 
@@ -47,33 +48,6 @@ proc load_eco_stage {path} {
 # The base's final database, as make rebuilt it
 proc load_eco_start {} {
     load_eco_stage $::env(ECO_START_DB)
-}
-
-# Capacitance of each corner against the nominal rules, as the sign-off
-# spreads IHP's rules: maximum RC at the slow corner, minimum at the fast
-array set rc_capacitance_factor {slow 1.12 typ 1.0 fast 0.88}
-
-# A copy of a SPEF file whose capacitance unit carries the corner's factor
-proc corner_spef {spef corner} {
-    set target [file rootname $spef]_$corner.spef
-    set source [open $spef r]
-    set copy   [open $target w]
-    set scaled 0
-    while {[gets $source line] >= 0} {
-        if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
-            puts $copy "*C_UNIT [expr {$value * $::rc_capacitance_factor($corner)}] $unit"
-            set scaled 1
-            break
-        }
-        puts $copy $line
-    }
-    if {!$scaled} {
-        error "corner_spef: $spef has no *C_UNIT line"
-    }
-    fcopy $source $copy
-    close $source
-    close $copy
-    return $target
 }
 
 # Extraction with the updated nominal rules, read at each corner's RC. The

@@ -4,19 +4,22 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] corner_rc.tcl]
 source [file join [file dirname [info script]] settings routing.tcl]
 
 # One corner and one mode a session, so that a view carries nothing of
-# the others
+# the others. The level's database, extraction rules, layer RC and
+# technology LEF come from the environment, and its Liberty through the
+# corner variables.
 set corner $::env(CORNER)
 set mode   $::env(MODE)
-set views  $build/views
+set views  $::env(VIEWS_DIR)
 file mkdir $views
 
 read_corner_views [list $corner]
-read_db $build/11_final.odb
+read_db $::env(VIEWS_DB)
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(VIEWS_LAYER_RC)
 
 # ----------------------------------------------------------------------------
 # Constraints of the session
@@ -44,13 +47,20 @@ if {$mode eq "func"} {
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# Extracted for the arrivals behind the port delays, then read again after
-# the loads that the SDC sets
+# Extracted as the sign-off extracts, with the nominal rules and the kit's
+# via resistance, and read at the corner's RC. The layer RC sets the vias
+# far lower, which left a fifth of the sign-off's resistance in the file.
+# The port delays' arrivals need the parasitics, and a load that the SDC
+# sets needs them read again after it.
+set_cut_resistances $::env(VIEWS_TECH_LEF)
 set ::clock_tree_built 1
 read_sdc $session_sdc
-set spef $views/${design_top}_${corner}_$mode.spef
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $spef
+set nominal $views/${design_top}_${corner}_${mode}_nominal.spef
+set spef    $views/${design_top}_${corner}_$mode.spef
+extract_parasitics -ext_model_file $::env(VIEWS_RULES)
+write_spef $nominal
+corner_spef $nominal $corner $spef
+file delete $nominal
 read_spef $spef
 read_sdc $session_sdc
 read_spef $spef
@@ -67,10 +77,12 @@ if {$mode eq "func"} {
     write_sdc $views/${design_top}_shift.sdc
 }
 
-# The abstract and the functional constraints come from the slow session,
-# the latter with the driving cells of the committed file
+# The abstract, the netlists and the functional constraints come from the
+# slow session, the constraints with the driving cells of the committed file
 if {$mode eq "func" && $corner eq "slow"} {
     write_abstract_lef $views/$design_top.lef
+    write_verilog -remove_cells $filler_cells $views/$design_top.v
+    write_verilog -include_pwr_gnd -remove_cells $filler_cells $views/$design_top.pg.v
     read_sdc $::env(FUNC_SDC)
     write_sdc $views/${design_top}_func.sdc
 }
