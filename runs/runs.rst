@@ -9,7 +9,8 @@ Lingcod-AGG runs
 
 Each run that decided something has a record in this folder. Its pictures
 are drawn by ``make picture`` (place-01 to route-02 by earlier versions of
-the picture scripts, eco-02 by ``make eco-picture``), and ``signoff.csv`` is
+the picture scripts, eco-02 by ``make eco-picture``; signoff-05 and
+release-1.0 show the base), and ``signoff.csv`` is
 written by the sign-off command's ``--record``. The table lists them in
 order. Times are slack at the slow corner (1.08 V, 125 C) with 5% OCV and the
 specification's uncertainty, at the updated kit's corners for the ECO. Hold
@@ -40,4 +41,8 @@ eco-02      c8cdf9c  ECO sign-off +0.387   0.000     +0.075    n/a       0     1
 signoff-05  2ec0b8e  sign-off     +0.577   0.000     +0.071    0 short   0     1.374 cells  PASS: base, make signoff
                                                                                              from a clean checkout
 signoff-05  2ec0b8e  ECO sign-off +0.387   0.000     +0.075    n/a       0     1.375 cells  PASS: ECO, the same run
+release-1.0 da98ec4  sign-off     +0.577   0.000     +0.071    0 short   0     1.374 cells  PASS: base, make signoff;
+                                                                                             --release PASS
+release-1.0 da98ec4  ECO sign-off +0.387   0.000     +0.075    n/a       0     1.375 cells  PASS: ECO, make signoff;
+                                                                                             --release PASS
 =========== ======== ============ ======== ========= ========= ========= ===== ============ ===========================
