@@ -276,6 +276,25 @@ check-cells-fails:
 	@echo "check-cells-fails: the check rejects $(BAD_CELLS), as it must"
 
 # ----------------------------------------------------------------------------
+# Power report
+# ----------------------------------------------------------------------------
+
+# Power of a sign-off run by group, unit, register, clock tree level and
+# SRAM. The run and the netlist are read as they stand and never rebuilt.
+POWER_RUN     ?= build/signoff/$(DESIGN)
+POWER_NETLIST ?= $(FINAL)/$(DESIGN).v
+POWER_REPORT  := $(REPORTS)/power.rst
+
+.PHONY: power-report
+
+power-report:
+	@mkdir -p $(dir $(POWER_REPORT))
+	$(PYTHON_EXE) flow/power_report.py $(POWER_RUN) $(POWER_NETLIST) > $(POWER_REPORT).new || \
+	    { rm -f $(POWER_REPORT).new; exit 1; }
+	@mv $(POWER_REPORT).new $(POWER_REPORT)
+	@echo "power-report: $(POWER_REPORT)"
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 
