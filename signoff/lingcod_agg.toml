@@ -11,6 +11,15 @@ def   = "build/flow/final/lingcod_agg.def"
 gds   = "build/flow/final/lingcod_agg.gds"
 
 # ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+# Power at the typical corner in the testbench's sustained workload
+[[goal]]
+figure = "power_mw"
+max    = 45.0
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 

@@ -65,13 +65,6 @@ modes  = ["shift"]
 reason = "in test mode the reset synchronizers are bypassed and the pins drive the registers"
 
 # ----------------------------------------------------------------------------
-# Decks
-# ----------------------------------------------------------------------------
-
-[decks]
-extra_rules = false
-
-# ----------------------------------------------------------------------------
 # Register pairing
 # ----------------------------------------------------------------------------
 

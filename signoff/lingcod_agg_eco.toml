@@ -56,6 +56,12 @@ figure = "changed_instance_fraction"
 value  = "(cells_added + cells_removed + cells_resized) / 71590.0"
 max    = 0.10
 
+# Power at the typical corner of the updated kit in the testbench's
+# sustained workload
+[[goal]]
+figure = "power_mw"
+max    = 46.0
+
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
