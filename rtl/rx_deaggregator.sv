@@ -201,7 +201,19 @@ module rx_deaggregator
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The aggregate's fields are read only after PREP_IDLE, so they load on
+  // the release handshake alone.
+  logic prep_gclk;
+  logic trailer_gclk;
+
+  clock_gate prep_gate (
+    .clk     (clk),
+    .enable  ((rel_valid & rel_ready) | truncated_event),
+    .test_en (scan_en),
+    .gclk    (prep_gclk)
+  );
+
+  always_ff @(posedge prep_gclk) begin
     if (rel_ready) begin
       record_key   <= {rel_src, rel_slot};
       prep_present <= rel_present;
@@ -211,7 +223,15 @@ module rx_deaggregator
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate trailer_gate (
+    .clk     (clk),
+    .enable  ((prep_state == PREP_CAPTURE) | (prep_state == PREP_TRAILER)
+              | (tag_ready[0].valid & tag_ready[0].trailer) | (tag_ready[1].valid & tag_ready[1].trailer)),
+    .test_en (scan_en),
+    .gclk    (trailer_gclk)
+  );
+
+  always_ff @(posedge trailer_gclk) begin
     for (int n = 0; n < 2; n++) begin
       if (prep_state == PREP_CAPTURE) begin
         trailer_issued[n]  <= 2'd0;
@@ -393,16 +413,41 @@ module rx_deaggregator
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Read engine and next aggregate
+  logic engine_gclk;
+  logic take_gclk;
+
+  clock_gate engine_gate (
+    .clk     (clk),
+    .enable  (take | re_issue | re_end | (re_active & re_discard)),
+    .test_en (scan_en),
+    .gclk    (engine_gclk)
+  );
+
+  clock_gate take_gate (
+    .clk     (clk),
+    .enable  (take),
+    .test_en (scan_en),
+    .gclk    (take_gclk)
+  );
+
+  always_ff @(posedge take_gclk) begin
+    second_page <= record[1][5:0];
+    second_left <= record[1][15:6];
+    if (!prep_discard) begin
+      pending_total    <= total;
+      pending_verdicts <= verdicts;
+    end
+  end
+
+  always_ff @(posedge engine_gclk) begin
     if (take) begin
-      re_discard  <= prep_discard;
-      re_channel  <= !prep_present[0];
-      re_page     <= prep_present[0] ? record[0][5:0] : record[1][5:0];
-      re_left     <= prep_present[0] ? record[0][15:6] : record[1][15:6];
-      re_word     <= 3'd2;
-      re_second   <= (prep_present == 2'b11);
-      second_page <= record[1][5:0];
-      second_left <= record[1][15:6];
+      re_discard <= prep_discard;
+      re_channel <= !prep_present[0];
+      re_page    <= prep_present[0] ? record[0][5:0] : record[1][5:0];
+      re_left    <= prep_present[0] ? record[0][15:6] : record[1][15:6];
+      re_word    <= 3'd2;
+      re_second  <= (prep_present == 2'b11);
     end else if (re_end) begin
       re_channel <= 1'b1;
       re_page    <= second_page;
@@ -430,13 +475,6 @@ module rx_deaggregator
       pending_valid <= 1'b1;
     end else if (parser_take) begin
       pending_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (take && !prep_discard) begin
-      pending_total    <= total;
-      pending_verdicts <= verdicts;
     end
   end
 
@@ -672,11 +710,35 @@ module rx_deaggregator
     end
   end
 
+  // The verdict gate opens on every state in which the parser can take an
+  // aggregate or start a frame, to keep sub_good off the enable.
+  logic verdict_open;
+  logic verdict_gclk;
+
+  assign verdict_open = (pending_valid & (!parse_active | remaining == 11'd1)) | (parse_active & mode == SUBHEADER);
+
+  clock_gate verdict_gate (
+    .clk     (clk),
+    .enable  (verdict_open),
+    .test_en (scan_en),
+    .gclk    (verdict_gclk)
+  );
+
+  verdict_gate_open : assert property (@(posedge clk) disable iff (!rst_n)
+    (parser_take || start_frame) |-> verdict_open);
+
+  always_ff @(posedge verdict_gclk) begin
+    if (parser_take) begin
+      frame_verdicts <= pending_verdicts;
+    end else if (start_frame) begin
+      frame_verdicts <= frame_verdicts >> 1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (parser_take) begin
       remaining       <= pending_total;
       remaining_less1 <= pending_total - 11'd1;
-      frame_verdicts  <= pending_verdicts;
     end else begin
       case (pop)
         2'd1: begin
@@ -691,9 +753,8 @@ module rx_deaggregator
         end
       endcase
       if (start_frame) begin
-        frame_verdicts <= frame_verdicts >> 1;
-        frame_left     <= sub_words - 9'd1;
-        frame_bytes    <= sub_length[1:0];
+        frame_left  <= sub_words - 9'd1;
+        frame_bytes <= sub_length[1:0];
       end else if (pop != 2'd0) begin
         frame_left <= frame_left - 9'd1;
       end

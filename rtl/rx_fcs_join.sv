@@ -70,6 +70,7 @@ module rx_fcs_join (
   logic [15:0] length_bits;
   logic        load;
   logic        gclk;
+  logic        step_gclk;
 
   // x^(8 * 2^i) mod G, i = 0 to 10
   always_comb begin
@@ -89,7 +90,14 @@ module rx_fcs_join (
   end
 
   // Step control
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate step_gate (
+    .clk     (clk),
+    .enable  (start | busy),
+    .test_en (scan_en),
+    .gclk    (step_gclk)
+  );
+
+  always_ff @(posedge step_gclk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
       step <= 4'd0;

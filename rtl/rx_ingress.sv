@@ -80,6 +80,12 @@ module rx_ingress
   logic [31:0] in_data;
   logic        in_last;
   logic        consume;
+  logic        consume_open;
+  logic        payload_take;
+  logic        hold_shift;
+  logic [1:0]  hold_open;
+  logic [1:0]  hold_load;
+  logic [32:0] hold_next [2];
 
   clock_gate capture_gate (
     .clk     (clk),
@@ -110,18 +116,34 @@ module rx_ingress
 
   assign hold_after = hold_count + {1'b0, capture_live} - {1'b0, consume};
 
-  always_ff @(posedge clk) begin
-    if (consume) begin
-      hold[0] <= (hold_count == 2'd2) ? hold[1] : {capture_last, capture_data};
-      hold[1] <= {capture_last, capture_data};
-    end else begin
-      if (hold_count == 2'd0) begin
-        hold[0] <= {capture_last, capture_data};
-      end
-      if (hold_count != 2'd2) begin
-        hold[1] <= {capture_last, capture_data};
+  // Skid entry gates
+  assign hold_shift   = hold_count[1] & consume_open;
+  assign hold_open[0] = capture_live | hold_shift;
+  assign hold_open[1] = capture_live & (hold_count != 2'd0);
+
+  assign hold_load[0] = consume | (hold_count == 2'd0);
+  assign hold_load[1] = consume | (hold_count != 2'd2);
+  assign hold_next[0] = (consume && hold_count == 2'd2) ? hold[1] : {capture_last, capture_data};
+  assign hold_next[1] = {capture_last, capture_data};
+
+  for (genvar e = 0; e < 2; e++) begin : g_hold
+    logic        gclk;
+    logic [32:0] entry;
+
+    clock_gate hold_gate (
+      .clk     (clk),
+      .enable  (hold_open[e]),
+      .test_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      if (hold_load[e]) begin
+        entry <= hold_next[e];
       end
     end
+
+    assign hold[e] = entry;
   end
 
   // Ready is registered, so it allows for the word already on its way and
@@ -175,6 +197,10 @@ module rx_ingress
   logic [5:0]  link [RX_PAGES];
   logic        link_write;
   logic [5:0]  current_page;
+  logic        take_open;
+  logic        link_open;
+  logic        refill_open;
+  logic        pool_gclk;
 
   always_comb begin
     first_free = 6'd0;
@@ -193,20 +219,25 @@ module rx_ingress
 
   assign page_ready = spare_valid & (at_base | free_pages > 7'(RESERVE));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The pool gates open in every state that can take a page, which is known
+  // from registers alone. take_page itself stays in the data path.
+  assign refill_open = (!spare_valid | take_open) & (free_map != 64'd0);
+
+  // The pool gates also open during reset. A simulator that sees no falling
+  // edge on rst_n at power-up would otherwise never load the reset values.
+  clock_gate pool_gate (
+    .clk     (clk),
+    .enable  (refill_open | take_open | free_valid | !rst_n),
+    .test_en (scan_en),
+    .gclk    (pool_gclk)
+  );
+
+  always_ff @(posedge pool_gclk or negedge rst_n) begin
     if (!rst_n) begin
-      free_map    <= '1;
       spare       <= 6'd0;
       spare_valid <= 1'b0;
       free_pages  <= 7'(RX_PAGES);
     end else begin
-      for (int i = 0; i < RX_PAGES; i++) begin
-        if (refill && first_free == 6'(i)) begin
-          free_map[i] <= 1'b0;
-        end else if (free_valid && free_page == 6'(i)) begin
-          free_map[i] <= 1'b1;
-        end
-      end
       if (refill) begin
         spare       <= first_free;
         spare_valid <= 1'b1;
@@ -217,12 +248,53 @@ module rx_ingress
     end
   end
 
-  // Page links
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < RX_PAGES; i++) begin
-      if (link_write && current_page == 6'(i)) begin
-        link[i] <= spare;
+  // Free map and page links, eight pages a gate
+  for (genvar g = 0; g < RX_PAGES / 8; g++) begin : g_pool
+    logic       map_gclk;
+    logic       link_gclk;
+    logic [7:0] map_bits;
+    logic [5:0] links [8];
+
+    clock_gate map_gate (
+      .clk     (clk),
+      .enable  ((refill_open & (first_free[5:3] == 3'(g))) | (free_valid & (free_page[5:3] == 3'(g))) | !rst_n),
+      .test_en (scan_en),
+      .gclk    (map_gclk)
+    );
+
+    always_ff @(posedge map_gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        map_bits <= '1;
+      end else begin
+        for (int k = 0; k < 8; k++) begin
+          if (refill && first_free == 6'(8 * g + k)) begin
+            map_bits[k] <= 1'b0;
+          end else if (free_valid && free_page == 6'(8 * g + k)) begin
+            map_bits[k] <= 1'b1;
+          end
+        end
       end
+    end
+
+    clock_gate link_gate (
+      .clk     (clk),
+      .enable  (link_open & (current_page[5:3] == 3'(g))),
+      .test_en (scan_en),
+      .gclk    (link_gclk)
+    );
+
+    always_ff @(posedge link_gclk) begin
+      for (int k = 0; k < 8; k++) begin
+        if (link_write && current_page == 6'(8 * g + k)) begin
+          links[k] <= spare;
+        end
+      end
+    end
+
+    assign free_map[8 * g +: 8] = map_bits;
+
+    for (genvar k = 0; k < 8; k++) begin : g_link
+      assign link[8 * g + k] = links[k];
     end
   end
 
@@ -306,6 +378,24 @@ module rx_ingress
   assign payload_end = in_last | (word_index == length - 10'd1);
   assign need_page   = !word_index[0] & !page_valid;
 
+  // Early gate enables, without chk_wait
+  assign take_open    = (((state == PAYLOAD) & need_page) | ((state == TRAILER0) & !first_valid)) & page_ready;
+  assign link_open    = (state == PAYLOAD) & need_page & first_valid & page_ready;
+  assign consume_open = payload_take | (in_avail & ((state == HEADER0) | (state == HEADER1) | (state == FILL)));
+
+  // An early enable that misses a load would lose a page or a link
+  take_gate_open : assert property (@(posedge clk) disable iff (!rst_n)
+    take_page |-> take_open);
+
+  refill_gate_open : assert property (@(posedge clk) disable iff (!rst_n)
+    refill |-> refill_open);
+
+  link_gate_open : assert property (@(posedge clk) disable iff (!rst_n)
+    link_write |-> link_open);
+
+  hold_gate_open : assert property (@(posedge clk) disable iff (!rst_n)
+    (consume && hold_count == 2'd2) |-> hold_shift);
+
   assign crc_bytes = (region == TAIL || region == FRAME) && frame_left == 10'd1
                    ? frame_tail_bytes : 2'd3;
 
@@ -320,14 +410,15 @@ module rx_ingress
 
   // Consume and write decisions
   always_comb begin
-    consume    = 1'b0;
-    take_page  = 1'b0;
-    link_write = 1'b0;
-    push       = 1'b0;
-    push_mark  = 1'b0;
-    push_addr  = {current_page, page_word};
-    push_data  = {in_data, low_half};
-    record_load = 1'b0;
+    consume      = 1'b0;
+    payload_take = 1'b0;
+    take_page    = 1'b0;
+    link_write   = 1'b0;
+    push         = 1'b0;
+    push_mark    = 1'b0;
+    push_addr    = {current_page, page_word};
+    push_data    = {in_data, low_half};
+    record_load  = 1'b0;
     case (state)
       HEADER0, FILL: begin
         consume = in_avail;
@@ -337,10 +428,11 @@ module rx_ingress
       end
       PAYLOAD: begin
         if (in_avail && (!need_page || page_ready) && (buffer_room || !(word_index[0] || payload_end))) begin
-          consume    = 1'b1;
-          take_page  = need_page;
-          link_write = need_page & first_valid;
-          push       = word_index[0] | payload_end;
+          consume      = 1'b1;
+          payload_take = 1'b1;
+          take_page    = need_page;
+          link_write   = need_page & first_valid;
+          push         = word_index[0] | payload_end;
           if (need_page) begin
             push_addr = {spare, page_word};
           end
@@ -421,18 +513,41 @@ module rx_ingress
   end
 
   // Header fields. Fragments longer than an aggregate are cut at 512 words.
-  always_ff @(posedge clk) begin
-    if (state == HEADER0 && consume) begin
-      header_src     <= in_data[H0_SRC_LSB +: NODE_BITS];
-      header_seq     <= in_data[H0_SEQ_LSB +: SEQ_BITS];
-      header_restart <= in_data[H0_RESTART];
-      header_single  <= in_data[H0_SINGLE];
-    end
-    if (state == HEADER1 && consume) begin
+  logic header0_gclk;
+  logic header1_gclk;
+
+  clock_gate header0_gate (
+    .clk     (clk),
+    .enable  ((state == HEADER0) & in_avail),
+    .test_en (scan_en),
+    .gclk    (header0_gclk)
+  );
+
+  clock_gate header1_gate (
+    .clk     (clk),
+    .enable  (state == HEADER1),
+    .test_en (scan_en),
+    .gclk    (header1_gclk)
+  );
+
+  always_ff @(posedge header0_gclk) begin
+    header_src     <= in_data[H0_SRC_LSB +: NODE_BITS];
+    header_seq     <= in_data[H0_SEQ_LSB +: SEQ_BITS];
+    header_restart <= in_data[H0_RESTART];
+    header_single  <= in_data[H0_SINGLE];
+  end
+
+  always_ff @(posedge header1_gclk) begin
+    if (consume) begin
       header_first <= in_data[H1_FIRST_LSB +: 10];
       header_pad   <= in_data[H1_PAD_LSB +: 2];
       length       <= (length_field > 10'd512) ? 10'd512 : length_field;
-      ends_after   <= in_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == HEADER1 && consume) begin
+      ends_after <= in_last;
     end else if (state == PAYLOAD && consume && payload_end) begin
       ends_after <= in_last;
     end
@@ -454,7 +569,42 @@ module rx_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Payload word gates. Every one also opens in HEADER1, where the
+  // registers behind it are cleared or loaded from the header.
+  logic step_gclk;
+  logic low_gclk;
+  logic remainder_gclk;
+  logic verdict_gclk;
+
+  clock_gate step_gate (
+    .clk     (clk),
+    .enable  ((state == HEADER1) | payload_take),
+    .test_en (scan_en),
+    .gclk    (step_gclk)
+  );
+
+  clock_gate low_gate (
+    .clk     (clk),
+    .enable  (payload_take & !word_index[0]),
+    .test_en (scan_en),
+    .gclk    (low_gclk)
+  );
+
+  clock_gate remainder_gate (
+    .clk     (clk),
+    .enable  ((state == HEADER1) | (payload_take & (payload_end | frame_left == 10'd1))),
+    .test_en (scan_en),
+    .gclk    (remainder_gclk)
+  );
+
+  clock_gate verdict_gate (
+    .clk     (clk),
+    .enable  ((state == HEADER1) | (payload_take & (region == SUBHEADER | frame_left == 10'd1))),
+    .test_en (scan_en),
+    .gclk    (verdict_gclk)
+  );
+
+  always_ff @(posedge step_gclk) begin
     if (state == HEADER1) begin
       word_index <= 10'd0;
       page_word  <= 3'd2;
@@ -464,37 +614,35 @@ module rx_ingress
         page_word <= page_word + 3'd1;
       end
     end
+  end
+
+  always_ff @(posedge pool_gclk) begin
     if (take_page) begin
       current_page <= spare;
       if (!first_valid) begin
         first_page <= spare;
       end
     end
+  end
+
+  always_ff @(posedge low_gclk) begin
     if (state == PAYLOAD && consume && !word_index[0]) begin
       low_half <= in_data;
     end
   end
 
   // Frame check over the payload
-  always_ff @(posedge clk) begin
+  always_ff @(posedge step_gclk) begin
     if (state == HEADER1) begin
       region           <= (in_data[H1_FIRST_LSB +: 10] != 10'd0) ? TAIL : SUBHEADER;
       frame_left       <= in_data[H1_FIRST_LSB +: 10];
       frame_tail_bytes <= ~in_data[H1_PAD_LSB +: 2];
       crc              <= 32'd0;
-      bitmap           <= 32'd0;
-      frame_count      <= 6'd0;
-      remainder        <= 32'd0;
-      remainder_taken  <= 1'b0;
     end else if (state == PAYLOAD && consume) begin
       case (region)
         TAIL: begin
           crc        <= crc_next;
           frame_left <= frame_left - 10'd1;
-          if (frame_left == 10'd1 || payload_end) begin
-            remainder       <= crc_next;
-            remainder_taken <= 1'b1;
-          end
           if (frame_left == 10'd1) begin
             region <= SUBHEADER;
           end
@@ -503,13 +651,8 @@ module rx_ingress
           crc              <= 32'hFFFF_FFFF;
           frame_left       <= sub_words;
           frame_tail_bytes <= sub_length[1:0] - 2'd1;
-          if (sub_words == 10'd0) begin
-            frame_count <= frame_count + {5'd0, !frame_count[5]};
-          end else begin
+          if (sub_words != 10'd0) begin
             region <= FRAME;
-            if (payload_end && !remainder_taken) begin
-              remainder <= 32'hFFFF_FFFF;
-            end
           end
         end
         default: begin
@@ -517,15 +660,55 @@ module rx_ingress
           frame_left <= frame_left - 10'd1;
           if (frame_left == 10'd1) begin
             region <= SUBHEADER;
-            if (!frame_count[5]) begin
-              bitmap[frame_count[4:0]] <= verdict;
-            end
-            frame_count <= frame_count + {5'd0, !frame_count[5]};
-          end else if (payload_end && !remainder_taken) begin
+          end
+        end
+      endcase
+    end
+  end
+
+  // Cut frame remainder
+  always_ff @(posedge remainder_gclk) begin
+    if (state == HEADER1) begin
+      remainder       <= 32'd0;
+      remainder_taken <= 1'b0;
+    end else if (state == PAYLOAD && consume) begin
+      case (region)
+        TAIL: begin
+          if (frame_left == 10'd1 || payload_end) begin
+            remainder       <= crc_next;
+            remainder_taken <= 1'b1;
+          end
+        end
+        SUBHEADER: begin
+          if (sub_words != 10'd0 && payload_end && !remainder_taken) begin
+            remainder <= 32'hFFFF_FFFF;
+          end
+        end
+        default: begin
+          if (frame_left != 10'd1 && payload_end && !remainder_taken) begin
             remainder <= crc_next;
           end
         end
       endcase
+    end
+  end
+
+  // Frame verdicts
+  always_ff @(posedge verdict_gclk) begin
+    if (state == HEADER1) begin
+      bitmap      <= 32'd0;
+      frame_count <= 6'd0;
+    end else if (state == PAYLOAD && consume) begin
+      if (region == SUBHEADER) begin
+        if (sub_words == 10'd0) begin
+          frame_count <= frame_count + {5'd0, !frame_count[5]};
+        end
+      end else if (region != TAIL && frame_left == 10'd1) begin
+        if (!frame_count[5]) begin
+          bitmap[frame_count[4:0]] <= verdict;
+        end
+        frame_count <= frame_count + {5'd0, !frame_count[5]};
+      end
     end
   end
 
@@ -538,22 +721,44 @@ module rx_ingress
   logic        buffer_pop;
   logic        mark_pending;
   logic        write_gclk;
+  logic [1:0]  buffer_open;
+  logic [1:0]  buffer_load;
+  logic [73:0] buffer_next [2];
+  logic        address_gclk;
 
   assign buffer_room  = (buffer_count != 2'd2);
   assign buffer_pop   = (buffer_count != 2'd0) & !bank_read;
   assign mark_pending = (buffer_count != 2'd0 && buffer[0][73])
                       | (buffer_count == 2'd2 && buffer[1][73]);
 
-  always_ff @(posedge clk) begin
-    if (buffer_pop) begin
-      buffer[0] <= (buffer_count == 2'd2) ? buffer[1] : {push_mark, push_addr, push_data};
-      buffer[1] <= {push_mark, push_addr, push_data};
-    end else begin
-      if (buffer_count == 2'd0) begin
-        buffer[0] <= {push_mark, push_addr, push_data};
+  // An entry's gate opens only for a word that stays in the buffer, so an
+  // empty buffer no longer follows the lane's push address. The bank address
+  // therefore holds while the bank is idle.
+  assign buffer_open[0] = buffer_pop | ((buffer_count == 2'd0) & push);
+  assign buffer_open[1] = push & (buffer_count != 2'd0);
+  assign buffer_load[0] = buffer_pop | (buffer_count == 2'd0);
+  assign buffer_load[1] = buffer_pop | (buffer_count != 2'd2);
+  assign buffer_next[0] = (buffer_pop && buffer_count == 2'd2) ? buffer[1] : {push_mark, push_addr, push_data};
+  assign buffer_next[1] = {push_mark, push_addr, push_data};
+
+  for (genvar e = 0; e < 2; e++) begin : g_buffer
+    logic        gclk;
+    logic [73:0] entry;
+
+    clock_gate buffer_gate (
+      .clk     (clk),
+      .enable  (buffer_open[e]),
+      .test_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      if (buffer_load[e]) begin
+        entry <= buffer_next[e];
       end
-      buffer[1] <= (buffer_count == 2'd2) ? buffer[1] : {push_mark, push_addr, push_data};
     end
+
+    assign buffer[e] = entry;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -568,7 +773,14 @@ module rx_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate address_gate (
+    .clk     (clk),
+    .enable  (bank_read | buffer_pop),
+    .test_en (scan_en),
+    .gclk    (address_gclk)
+  );
+
+  always_ff @(posedge address_gclk) begin
     bank_addr <= bank_read ? bank_read_addr : buffer[0][72:64];
   end
 
@@ -612,7 +824,17 @@ module rx_ingress
 
   assign fragment_cut = word_index != length;
 
-  always_ff @(posedge clk) begin
+  // The record port address holds while the port is idle
+  logic record_gclk;
+
+  clock_gate record_gate (
+    .clk     (clk),
+    .enable  (record_load | record_valid | record_read),
+    .test_en (scan_en),
+    .gclk    (record_gclk)
+  );
+
+  always_ff @(posedge record_gclk) begin
     if (record_load) begin
       record_addr <= {header_src, header_seq[2:0], CHANNEL};
       record_data <= {3'd0, fragment_cut, header_pad, header_first, word_index, first_page};
