@@ -43,8 +43,10 @@ module ring_node
   // in the node.
   localparam int LAST = RING_DELAY - 1;
 
-  logic [7:0] stage_data  [1:LAST];
-  logic       stage_valid [1:LAST];
+  // The valid flags are a packed vector so that every tool numbers its bits
+  // by stage.
+  logic [7:0]    stage_data [1:LAST];
+  logic [LAST:1] stage_valid;
 
   logic [7:0] out_byte;
 
@@ -57,14 +59,9 @@ module ring_node
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
-      for (int s = 1; s <= LAST; s++) begin
-        stage_valid[s] <= 1'b0;
-      end
+      stage_valid <= '0;
     end else begin
-      stage_valid[1] <= ring_in_valid;
-      for (int s = 2; s <= LAST; s++) begin
-        stage_valid[s] <= stage_valid[s-1];
-      end
+      stage_valid <= {stage_valid[LAST-1:1], ring_in_valid};
     end
   end
 

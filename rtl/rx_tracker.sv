@@ -387,10 +387,21 @@ module rx_tracker
   assign grant   = request & (~request + (2*NODES)'(1));
   assign pick    = grant[NODES-1:0] | grant[2*NODES-1:NODES];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Some source is picked exactly when one is eligible, and the eligible
+  // flags skip the round-robin carry chain.
+  logic pointer_gclk;
+
+  clock_gate u_pointer_gate (
+    .clk     (clk),
+    .enable  ((|eligible) | !rst_n),
+    .test_en (scan_en),
+    .gclk    (pointer_gclk)
+  );
+
+  always_ff @(posedge pointer_gclk or negedge rst_n) begin
     if (!rst_n) begin
       above_last <= '0;
-    end else if (|pick) begin
+    end else begin
       above_last <= ~(pick | (pick - NODES'(1)));
     end
   end
@@ -511,7 +522,9 @@ module rx_tracker
     logic [7:0]          clear;
     logic [7:0]          set0;
     logic [7:0]          set1;
+    logic                slot_write;
     logic                base_gclk;
+    logic                slot_gclk;
     logic                timer_gclk;
     logic [SEQ_BITS-1:0] base_q;
     logic [15:0]         timer_q;
@@ -553,47 +566,90 @@ module rx_tracker
     assign set0  = (chk_accept[0] & hit0[s]) ? (8'd1 << slot0) : 8'd0;
     assign set1  = (chk_accept[1] & hit1[s]) ? (8'd1 << slot1) : 8'd0;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The slot gate opens for any header of this source rather than for an
+    // accepted one, because the accept ends the window check. A pick needs
+    // eligibility, and a flush ends only while it is flagged.
+    assign slot_write = eligible[s] | flush[s]
+                      | (chk_valid[0] & hit0[s]) | (chk_valid[1] & hit1[s])
+                      | stored0[s] | stored1[s];
+
+    clock_gate u_slot_gate (
+      .clk     (clk),
+      .enable  (slot_write | !rst_n),
+      .test_en (scan_en),
+      .gclk    (slot_gclk)
+    );
+
+    logic       synced_q;
+    logic       flush_q;
+    logic [7:0] present0_q;
+    logic [7:0] present1_q;
+    logic [7:0] done0_q;
+    logic [7:0] done1_q;
+    logic [7:0] single_q;
+
+    always_ff @(posedge slot_gclk or negedge rst_n) begin
       if (!rst_n) begin
-        synced[s]   <= 1'b0;
-        flush[s]    <= 1'b0;
-        present0[s] <= '0;
-        present1[s] <= '0;
-        done0[s]    <= '0;
-        done1[s]    <= '0;
-        single[s]   <= '0;
+        synced_q   <= 1'b0;
+        flush_q    <= 1'b0;
+        present0_q <= '0;
+        present1_q <= '0;
+        done0_q    <= '0;
+        done1_q    <= '0;
+        single_q   <= '0;
       end else begin
         if ((set_base0 & hit0[s]) | (set_base1 & hit1[s])) begin
-          synced[s] <= 1'b1;
+          synced_q <= 1'b1;
         end
 
         if ((start_flush0 & hit0[s]) | (start_flush1 & hit1[s])) begin
-          flush[s] <= 1'b1;
+          flush_q <= 1'b1;
         end else if (!holding[s]) begin
-          flush[s] <= 1'b0;
+          flush_q <= 1'b0;
         end
 
-        present0[s] <= (present0[s] & ~clear) | set0;
-        present1[s] <= (present1[s] & ~clear) | set1;
-        done0[s]    <= (done0[s] & ~clear) | (stored0[s] ? (8'd1 << done_slot[0]) : 8'd0);
-        done1[s]    <= (done1[s] & ~clear) | (stored1[s] ? (8'd1 << done_slot[1]) : 8'd0);
-        single[s]   <= (single[s] & ~clear)
-                     | (chk_single[0] ? set0 : 8'd0)
-                     | (chk_single[1] ? set1 : 8'd0);
+        present0_q <= (present0_q & ~clear) | set0;
+        present1_q <= (present1_q & ~clear) | set1;
+        done0_q    <= (done0_q & ~clear) | (stored0[s] ? (8'd1 << done_slot[0]) : 8'd0);
+        done1_q    <= (done1_q & ~clear) | (stored1[s] ? (8'd1 << done_slot[1]) : 8'd0);
+        single_q   <= (single_q & ~clear)
+                    | (chk_single[0] ? set0 : 8'd0)
+                    | (chk_single[1] ? set1 : 8'd0);
       end
     end
+
+    assign synced[s]   = synced_q;
+    assign flush[s]    = flush_q;
+    assign present0[s] = present0_q;
+    assign present1[s] = present1_q;
+    assign done0[s]    = done0_q;
+    assign done1[s]    = done1_q;
+    assign single[s]   = single_q;
 
     // Reorder timer. It is loaded while idle and whenever the base moves, and
     // counts down on each prescaler tick, so expiry comes between
     // REORDER_TIME x 16 and (REORDER_TIME + 1) x 16 cycles after it starts.
-    assign timer_write = tick | !running[s] | base_write;
+    // While idle the gate opens only until the timer holds the limit, since
+    // later loads would not change it. The gate takes any header of the
+    // source in place of a base write, which ends the window check, so the
+    // tick stays in the data path.
+    assign timer_write = eligible[s]
+                       | (chk_valid[0] & hit0[s]) | (chk_valid[1] & hit1[s])
+                       | (running[s] ? tick : ((timer_q != cfg_reorder_time) | expired_q));
 
     clock_gate u_timer_gate (
       .clk     (clk),
-      .enable  (timer_write),
+      .enable  (timer_write | !rst_n),
       .test_en (scan_en),
       .gclk    (timer_gclk)
     );
+
+    // Closed gates must hide no slot change and no base write
+    slot_gate_covers : assert property (@(posedge clk)
+      !slot_write |-> ((clear | set0 | set1) == 8'd0));
+
+    timer_gate_covers : assert property (@(posedge clk)
+      !timer_write |-> !base_write);
 
     always_ff @(posedge timer_gclk or negedge rst_n) begin
       if (!rst_n) begin
@@ -602,10 +658,12 @@ module rx_tracker
       end else if (!running[s] | base_write) begin
         timer_q   <= cfg_reorder_time;
         expired_q <= 1'b0;
-      end else if (timer_q == 16'd0) begin
-        expired_q <= 1'b1;
-      end else begin
-        timer_q   <= timer_q - 16'd1;
+      end else if (tick) begin
+        if (timer_q == 16'd0) begin
+          expired_q <= 1'b1;
+        end else begin
+          timer_q <= timer_q - 16'd1;
+        end
       end
     end
   end

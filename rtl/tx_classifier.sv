@@ -120,15 +120,32 @@ module tx_classifier
       cls_bad_length <= 1'b0;
       cls_no_match   <= 1'b0;
       cls_no_loading <= 1'b0;
-      cls_node       <= '0;
-      cls_prio       <= 1'b0;
     end else begin
       cls_valid      <= stage1_valid;
       cls_bad_length <= stage1_valid && stage1_bad_length;
       cls_no_match   <= stage1_valid && !stage1_bad_length && !any_match;
       cls_no_loading <= stage1_valid && !stage1_bad_length && any_match && unloaded_sel;
-      cls_node       <= node_d;
-      cls_prio       <= stage1_prio;
+    end
+  end
+
+  // Node and class follow the stage 1 registers, which move only with a
+  // frame end. They keep their reset values until the first verdict.
+  logic verdict_gclk;
+
+  clock_gate u_verdict_gate (
+    .clk     (clk),
+    .enable  (stage1_valid || !rst_n),
+    .test_en (scan_en),
+    .gclk    (verdict_gclk)
+  );
+
+  always_ff @(posedge verdict_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      cls_node <= '0;
+      cls_prio <= 1'b0;
+    end else begin
+      cls_node <= node_d;
+      cls_prio <= stage1_prio;
     end
   end
 

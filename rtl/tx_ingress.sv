@@ -211,13 +211,29 @@ module tx_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (got_page) begin
-      current_page <= alloc_page;
-    end
-    if (got_page && (word == 8'd0)) begin
-      frame_first <= alloc_page;
-    end
+  logic current_page_gclk;
+  logic frame_first_gclk;
+
+  clock_gate u_current_page_gate (
+    .clk     (clk),
+    .enable  (got_page),
+    .test_en (scan_en),
+    .gclk    (current_page_gclk)
+  );
+
+  clock_gate u_frame_first_gate (
+    .clk     (clk),
+    .enable  (got_page && (word == 8'd0)),
+    .test_en (scan_en),
+    .gclk    (frame_first_gclk)
+  );
+
+  always_ff @(posedge current_page_gclk) begin
+    current_page <= alloc_page;
+  end
+
+  always_ff @(posedge frame_first_gclk) begin
+    frame_first <= alloc_page;
   end
 
   logic [31:0] low_half;
@@ -325,10 +341,27 @@ module tx_ingress
   logic                     stage_no_loading [4:STAGES];
 
   logic frame_end;
+  logic stage_write;
+  logic stage_gclk;
 
   assign frame_end = in_valid && in_last;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Valid flags, open while a frame end is in the pipeline
+  always_comb begin
+    stage_write = frame_end;
+    for (int s = 1; s <= STAGES; s++) begin
+      stage_write = stage_write | stage_valid[s];
+    end
+  end
+
+  clock_gate u_stage_gate (
+    .clk     (clk),
+    .enable  (stage_write || !rst_n),
+    .test_en (scan_en),
+    .gclk    (stage_gclk)
+  );
+
+  always_ff @(posedge stage_gclk or negedge rst_n) begin
     if (!rst_n) begin
       for (int s = 1; s <= STAGES; s++) begin
         stage_valid[s] <= 1'b0;
@@ -427,7 +460,6 @@ module tx_ingress
       decide_valid       <= 1'b0;
       decide_drop        <= 1'b0;
       decide_first_valid <= 1'b0;
-      decide_first_page  <= '0;
     end else begin
       tx_event[COUNT_TX_FRAMES]     <= accept;
       tx_event[COUNT_TX_NO_MATCH]   <= stage_valid[STAGES] && stage_no_match[STAGES];
@@ -438,7 +470,25 @@ module tx_ingress
       decide_valid                  <= stage_valid[STAGES];
       decide_drop                   <= !accept;
       decide_first_valid            <= stage_first_valid[STAGES];
-      decide_first_page             <= stage_first[STAGES];
+    end
+  end
+
+  // The page pool reads the first page only with a decision, so the page
+  // loads only with one. Between decisions it keeps the last frame's page.
+  logic decide_gclk;
+
+  clock_gate u_decide_gate (
+    .clk     (clk),
+    .enable  (stage_valid[STAGES] || !rst_n),
+    .test_en (scan_en),
+    .gclk    (decide_gclk)
+  );
+
+  always_ff @(posedge decide_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      decide_first_page <= '0;
+    end else begin
+      decide_first_page <= stage_first[STAGES];
     end
   end
 

@@ -225,14 +225,32 @@ module tx_packer
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      dec_valid     <= 1'b0;
-      dec_accept    <= 1'b0;
-      dec_link      <= 1'b0;
+      dec_valid  <= 1'b0;
+      dec_accept <= 1'b0;
+      dec_link   <= 1'b0;
+    end else begin
+      dec_valid  <= commit_valid;
+      dec_accept <= commit_valid && accept;
+      dec_link   <= commit_valid && joins;
+    end
+  end
+
+  // The link page follows commit_tail, which moves only on a commit. It
+  // keeps its reset value until the first commit, where it used to take the
+  // unreset commit_tail. The ingress reads it only with dec_link.
+  logic link_page_gclk;
+
+  clock_gate u_link_page_gate (
+    .clk     (clk),
+    .enable  (commit_valid || !rst_n),
+    .test_en (scan_en),
+    .gclk    (link_page_gclk)
+  );
+
+  always_ff @(posedge link_page_gclk or negedge rst_n) begin
+    if (!rst_n) begin
       dec_link_page <= '0;
     end else begin
-      dec_valid     <= commit_valid;
-      dec_accept    <= commit_valid && accept;
-      dec_link      <= commit_valid && joins;
       dec_link_page <= commit_tail;
     end
   end
@@ -307,6 +325,31 @@ module tx_packer
   // one when a frame that does not fit closes it.
   assign take = ~ready_valid & (agg_sealed | (commit_hit & {QUEUES{put_valid && !joins && live_open}}));
 
+  // Ready flags, gated per group of four queues. A dispatch needs a ready
+  // slot and a free output, so the gate skips the round robin.
+  localparam int FLAG_GROUPS = (QUEUES + 3) / 4;
+
+  logic                   out_free;
+  logic [FLAG_GROUPS-1:0] flag_gclk;
+
+  for (genvar g = 0; g < FLAG_GROUPS; g++) begin : g_flag
+    logic flag_write;
+
+    always_comb begin
+      flag_write = 1'b0;
+      for (int q = 4 * g; q < 4 * g + 4 && q < QUEUES; q++) begin
+        flag_write = flag_write | take[q] | (out_free & ready_valid[q]);
+      end
+    end
+
+    clock_gate u_flag_gate (
+      .clk     (clk),
+      .enable  (flag_write || !rst_n),
+      .test_en (scan_en),
+      .gclk    (flag_gclk[g])
+    );
+  end
+
   for (genvar q = 0; q < QUEUES; q++) begin : g_ready
     logic ready_clk;
 
@@ -331,15 +374,19 @@ module tx_packer
     assign ready_words[q]  = words_q;
     assign ready_frames[q] = frames_q;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic valid_q;
+
+    always_ff @(posedge flag_gclk[q / 4] or negedge rst_n) begin
       if (!rst_n) begin
-        ready_valid[q] <= 1'b0;
+        valid_q <= 1'b0;
       end else if (take[q]) begin
-        ready_valid[q] <= 1'b1;
+        valid_q <= 1'b1;
       end else if (dispatch[q]) begin
-        ready_valid[q] <= 1'b0;
+        valid_q <= 1'b0;
       end
     end
+
+    assign ready_valid[q] = valid_q;
   end
 
   // --------------------------------------------------------------------------
@@ -356,7 +403,6 @@ module tx_packer
   logic [NODES-1:0]     request_after;
   logic [NODES-1:0]     grant;
   logic [NODE_BITS-1:0] grant_node;
-  logic                 out_free;
 
   assign ready_low  = ready_valid[NODES-1:0];
   assign ready_high = ready_valid[QUEUES-1:NODES];
@@ -411,36 +457,50 @@ module tx_packer
     end
   end
 
+  // A free output dispatches exactly when some slot is ready, so load_out is
+  // taken from the flags rather than from the grant.
   logic load_out;
+  logic out_gclk;
 
-  assign load_out = |dispatch;
+  assign load_out = out_free && (|ready_valid);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      agg_valid    <= 1'b0;
-      pointer_high <= NODE_BITS'(NODES - 1);
-      pointer_low  <= NODE_BITS'(NODES - 1);
-    end else begin
-      if (out_free) begin
-        agg_valid <= load_out;
-      end
-      if (load_out && any_high) begin
-        pointer_high <= grant_node;
-      end
-      if (load_out && !any_high) begin
-        pointer_low <= grant_node;
-      end
+      agg_valid <= 1'b0;
+    end else if (out_free) begin
+      agg_valid <= load_out;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  load_out_dispatches : assert property (@(posedge clk)
+    load_out |-> (|dispatch));
+
+  clock_gate u_out_gate (
+    .clk     (clk),
+    .enable  (load_out || !rst_n),
+    .test_en (scan_en),
+    .gclk    (out_gclk)
+  );
+
+  always_ff @(posedge out_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      pointer_high <= NODE_BITS'(NODES - 1);
+      pointer_low  <= NODE_BITS'(NODES - 1);
+    end else if (any_high) begin
+      pointer_high <= grant_node;
+    end else begin
+      pointer_low <= grant_node;
+    end
+  end
+
+  always_ff @(posedge out_gclk or negedge rst_n) begin
     if (!rst_n) begin
       agg_node       <= '0;
       agg_prio       <= 1'b0;
       agg_first_page <= '0;
       agg_words_out  <= '0;
       agg_frames_out <= '0;
-    end else if (load_out) begin
+    end else begin
       agg_node       <= grant_node;
       agg_prio       <= any_high;
       agg_first_page <= pick_first;

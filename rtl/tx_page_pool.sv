@@ -7,6 +7,7 @@ module tx_page_pool
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
 
   // Allocation to the ingress
   output logic                      alloc_valid,
@@ -43,25 +44,54 @@ module tx_page_pool
 
   logic [GROUPS-1:0] group_any;
   logic [3:0]        group_first [GROUPS];
+  logic [GROUPS-1:0] group_stale;
+  logic [GROUPS-1:0] map_write;
   logic              search_fresh;
 
+  // A group's search result only moves in the cycle after its part of the
+  // map was written, so its registers load only then. Reset marks every
+  // group stale to load the first result from the reset map.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      group_any <= '0;
-      for (int g = 0; g < GROUPS; g++) begin
-        group_first[g] <= '0;
-      end
+      group_stale <= '1;
     end else begin
-      for (int g = 0; g < GROUPS; g++) begin
-        group_any[g] <= |free_map[g*GROUP_SIZE +: GROUP_SIZE];
-        group_first[g] <= '0;
+      group_stale <= map_write;
+    end
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_search
+    logic search_gclk;
+
+    clock_gate u_search_gate (
+      .clk     (clk),
+      .enable  (group_stale[g]),
+      .test_en (scan_en),
+      .gclk    (search_gclk)
+    );
+
+    logic       any_q;
+    logic [3:0] first_q;
+
+    always_ff @(posedge search_gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        any_q   <= 1'b0;
+        first_q <= '0;
+      end else begin
+        any_q   <= |free_map[g*GROUP_SIZE +: GROUP_SIZE];
+        first_q <= '0;
         for (int i = GROUP_SIZE - 1; i >= 0; i--) begin
           if (free_map[g*GROUP_SIZE + i]) begin
-            group_first[g] <= 4'(i);
+            first_q <= 4'(i);
           end
         end
       end
     end
+
+    assign group_any[g]   = any_q;
+    assign group_first[g] = first_q;
+
+    search_current : assert property (@(posedge clk)
+      !group_stale[g] |-> (group_any[g] == (|free_map[g*GROUP_SIZE +: GROUP_SIZE])));
   end
 
   // --------------------------------------------------------------------------
@@ -109,12 +139,40 @@ module tx_page_pool
     end
   end
 
+  // Stock valid flags
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stock_valid[0] <= 1'b0;
       stock_valid[1] <= 1'b0;
-      stock_page[0]  <= '0;
-      stock_page[1]  <= '0;
+    end else begin
+      stock_valid[0] <= head_valid || fill;
+      stock_valid[1] <= tail_valid || (fill && head_valid);
+    end
+  end
+
+  // The stock gate opens on a wider condition than a fill, built from the
+  // take request and registers, because found_page ends a long search.
+  // This gate and those below also open while the core is in reset. The
+  // synchronized reset can be low from power-up with no falling edge, and a
+  // closed gate would then leave its registers unreset in simulation.
+  logic refill_window;
+  logic stock_write;
+  logic stock_gclk;
+
+  assign refill_window = search_fresh && (alloc_take || !stock_valid[1]);
+  assign stock_write   = alloc_take || refill_window;
+
+  clock_gate u_stock_gate (
+    .clk     (clk),
+    .enable  (stock_write || !rst_n),
+    .test_en (scan_en),
+    .gclk    (stock_gclk)
+  );
+
+  always_ff @(posedge stock_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      stock_page[0] <= '0;
+      stock_page[1] <= '0;
     end else begin
       if (take) begin
         stock_page[0] <= stock_page[1];
@@ -125,8 +183,6 @@ module tx_page_pool
       if (fill && head_valid) begin
         stock_page[1] <= found_page;
       end
-      stock_valid[0] <= head_valid || fill;
-      stock_valid[1] <= tail_valid || (fill && head_valid);
     end
   end
 
@@ -154,18 +210,80 @@ module tx_page_pool
     end
   end
 
-  // The map and the mask take their reset values without a clock edge, so
-  // they stay on the ungated clock.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      free_map   <= '1;
-      frame_mask <= '0;
-      mask_count <= '0;
-    end else begin
-      free_map   <= (free_map | page_set) & ~page_clear;
-      frame_mask <= (decide_valid ? '0 : frame_mask) | cont_set;
-      mask_count <= (decide_valid ? 5'd0 : mask_count) + 5'(take && alloc_cont);
+  // Lowest group with a free page, the only one a fill can take from
+  logic [GROUPS-1:0] group_lower;
+  logic [GROUPS-1:0] group_lowest;
+
+  assign group_lower[0] = 1'b0;
+
+  for (genvar g = 1; g < GROUPS; g++) begin : g_lower
+    assign group_lower[g] = group_lower[g-1] | group_any[g-1];
+  end
+
+  assign group_lowest = group_any & ~group_lower;
+
+  // The map and the mask are gated per group of 16 pages. Each enable
+  // decodes only the group bits of a page number, and each page keeps its
+  // own set and clear terms behind it.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_map
+    logic mask_any;
+    logic mask_write;
+    logic map_gclk;
+    logic mask_gclk;
+
+    assign mask_any = |frame_mask[g*GROUP_SIZE +: GROUP_SIZE];
+
+    assign map_write[g] = (free_valid[0] && (free_page[7:4] == 4'(g)))
+                       || (free_valid[1] && (free_page[15:12] == 4'(g)))
+                       || (set_first && (decide_first_page[7:4] == 4'(g)))
+                       || (drop_mask && mask_any)
+                       || (refill_window && group_lowest[g]);
+
+    assign mask_write = (decide_valid && mask_any)
+                     || (alloc_take && alloc_cont && stock_valid[0] && (stock_page[0][7:4] == 4'(g)));
+
+    clock_gate u_map_gate (
+      .clk     (clk),
+      .enable  (map_write[g] || !rst_n),
+      .test_en (scan_en),
+      .gclk    (map_gclk)
+    );
+
+    clock_gate u_mask_gate (
+      .clk     (clk),
+      .enable  (mask_write || !rst_n),
+      .test_en (scan_en),
+      .gclk    (mask_gclk)
+    );
+
+    logic [GROUP_SIZE-1:0] map_q;
+    logic [GROUP_SIZE-1:0] mask_q;
+
+    always_ff @(posedge map_gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        map_q <= '1;
+      end else begin
+        map_q <= (map_q | page_set[g*GROUP_SIZE +: GROUP_SIZE]) & ~page_clear[g*GROUP_SIZE +: GROUP_SIZE];
+      end
     end
+
+    always_ff @(posedge mask_gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        mask_q <= '0;
+      end else begin
+        mask_q <= (decide_valid ? '0 : mask_q) | cont_set[g*GROUP_SIZE +: GROUP_SIZE];
+      end
+    end
+
+    assign free_map[g*GROUP_SIZE +: GROUP_SIZE]   = map_q;
+    assign frame_mask[g*GROUP_SIZE +: GROUP_SIZE] = mask_q;
+
+    // Closed gates must hide no change of a page
+    map_gate_covers : assert property (@(posedge clk)
+      !map_write[g] |-> ((page_set[g*GROUP_SIZE +: GROUP_SIZE] | page_clear[g*GROUP_SIZE +: GROUP_SIZE]) == '0));
+
+    mask_gate_covers : assert property (@(posedge clk)
+      !mask_write |-> (cont_set[g*GROUP_SIZE +: GROUP_SIZE] == '0));
   end
 
   // --------------------------------------------------------------------------
@@ -174,17 +292,36 @@ module tx_page_pool
 
   logic [8:0] freed;
   logic [8:0] free_total_next;
+  logic       count_write;
+  logic       count_gclk;
 
   assign freed = 9'(free_valid[0]) + 9'(free_valid[1]) + 9'(set_first) + (drop_mask ? 9'(mask_count) : 9'd0);
   assign free_total_next = free_total + freed - 9'(take);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign count_write = (|free_valid) || decide_valid || alloc_take;
+
+  clock_gate u_count_gate (
+    .clk     (clk),
+    .enable  (count_write || !rst_n),
+    .test_en (scan_en),
+    .gclk    (count_gclk)
+  );
+
+  always_ff @(posedge count_gclk or negedge rst_n) begin
     if (!rst_n) begin
       free_total <= 9'(TX_PAGES);
-      low_pages  <= 1'b0;
+      mask_count <= '0;
     end else begin
       free_total <= free_total_next;
-      low_pages  <= free_total < 9'(LOW_PAGE_MARK);
+      mask_count <= (decide_valid ? 5'd0 : mask_count) + 5'(take && alloc_cont);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      low_pages <= 1'b0;
+    end else begin
+      low_pages <= free_total < 9'(LOW_PAGE_MARK);
     end
   end
 

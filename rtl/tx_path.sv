@@ -208,6 +208,7 @@ module tx_path
   tx_page_pool u_page_pool (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .alloc_valid        (alloc_valid),
     .alloc_page         (alloc_page),
     .alloc_take         (alloc_take),

@@ -59,12 +59,25 @@ module tx_queues
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       prescale <= '0;
-      tick     <= '0;
     end else begin
       prescale <= prescale + 4'd1;
-      if (prescale == 4'd15) begin
-        tick <= tick + 16'd1;
-      end
+    end
+  end
+
+  logic tick_gclk;
+
+  clock_gate u_tick_gate (
+    .clk     (clk),
+    .enable  ((prescale == 4'd15) || !rst_n),
+    .test_en (scan_en),
+    .gclk    (tick_gclk)
+  );
+
+  always_ff @(posedge tick_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      tick <= '0;
+    end else begin
+      tick <= tick + 16'd1;
     end
   end
 
@@ -90,6 +103,31 @@ module tx_queues
 
   logic [TX_PAGE_BITS-1:0]  last_page [QUEUES];
   logic [15:0]              deadline  [QUEUES];
+  logic [QUEUES-1:0]        expire_set;
+  logic [QUEUES-1:0]        state_write;
+
+  // State flags, gated per group of four queues
+  localparam int FLAG_GROUPS = (QUEUES + 3) / 4;
+
+  logic [FLAG_GROUPS-1:0] flag_gclk;
+
+  for (genvar g = 0; g < FLAG_GROUPS; g++) begin : g_flag
+    logic flag_write;
+
+    always_comb begin
+      flag_write = 1'b0;
+      for (int q = 4 * g; q < 4 * g + 4 && q < QUEUES; q++) begin
+        flag_write = flag_write | state_write[q];
+      end
+    end
+
+    clock_gate u_flag_gate (
+      .clk     (clk),
+      .enable  (flag_write || !rst_n),
+      .test_en (scan_en),
+      .gclk    (flag_gclk[g])
+    );
+  end
 
   for (genvar q = 0; q < QUEUES; q++) begin : g_queue
     logic queue_clk;
@@ -125,31 +163,41 @@ module tx_queues
 
     logic expire_clear;
 
-    assign expire_clear = (put_hit[q] && (!put_join || put_seal)) || seal_hit[q] || take[q];
+    assign expire_clear   = (put_hit[q] && (!put_join || put_seal)) || seal_hit[q] || take[q];
+    assign expire_set[q]  = agg_open[q] && (deadline[q] == tick) && !agg_expired[q];
+    assign state_write[q] = put_hit[q] || take[q] || seal_hit[q] || expire_set[q];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic open_q;
+    logic sealed_q;
+    logic expired_q;
+
+    always_ff @(posedge flag_gclk[q / 4] or negedge rst_n) begin
       if (!rst_n) begin
-        agg_open[q]    <= 1'b0;
-        agg_sealed[q]  <= 1'b0;
-        agg_expired[q] <= 1'b0;
+        open_q    <= 1'b0;
+        sealed_q  <= 1'b0;
+        expired_q <= 1'b0;
       end else begin
         if (put_hit[q]) begin
-          agg_open[q]   <= !put_seal;
-          agg_sealed[q] <= put_seal;
+          open_q   <= !put_seal;
+          sealed_q <= put_seal;
         end else if (take[q]) begin
-          agg_open[q]   <= 1'b0;
-          agg_sealed[q] <= 1'b0;
+          open_q   <= 1'b0;
+          sealed_q <= 1'b0;
         end else if (seal_hit[q]) begin
-          agg_open[q]   <= 1'b0;
-          agg_sealed[q] <= 1'b1;
+          open_q   <= 1'b0;
+          sealed_q <= 1'b1;
         end
         if (expire_clear) begin
-          agg_expired[q] <= 1'b0;
-        end else if (agg_open[q] && (deadline[q] == tick)) begin
-          agg_expired[q] <= 1'b1;
+          expired_q <= 1'b0;
+        end else if (open_q && (deadline[q] == tick)) begin
+          expired_q <= 1'b1;
         end
       end
     end
+
+    assign agg_open[q]    = open_q;
+    assign agg_sealed[q]  = sealed_q;
+    assign agg_expired[q] = expired_q;
   end
 
   // --------------------------------------------------------------------------
@@ -217,7 +265,7 @@ module tx_queues
 
   clock_gate u_order_gate (
     .clk     (clk),
-    .enable  (remove || append),
+    .enable  (remove || append || !rst_n),
     .test_en (scan_en),
     .gclk    (order_clk)
   );
@@ -232,7 +280,7 @@ module tx_queues
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge order_clk or negedge rst_n) begin
     if (!rst_n) begin
       order_count <= '0;
     end else begin
