@@ -63,16 +63,3 @@ scheme = "other"
 from   = ["rst_n", "ring_rst_n"]
 modes  = ["shift"]
 reason = "in test mode the reset synchronizers are bypassed and the pins drive the registers"
-
-# ----------------------------------------------------------------------------
-# Register pairing
-# ----------------------------------------------------------------------------
-
-# Synthesis names the bits of the unpacked array stage_valid [1:9] by their
-# declared index, and the RTL reader of the register comparison by their
-# place in the array (8 down to 0). The nine stages of the shift register
-# look alike, so the names pair each stage with the wrong one. Naming by
-# place in synthesis mends this pair but loses those of five other arrays.
-[[retimed]]
-registers = ["u_ring.stage_valid"]
-reason    = "the two readers number the bits of the unpacked array stage_valid [1:9] differently, so the names pair the wrong stages of the shift register; the equivalence checker proves the whole netlist equal to the RTL (make equiv)"
