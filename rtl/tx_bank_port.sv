@@ -135,6 +135,7 @@ module tx_bank_port (
 
   for (genvar k = 0; k < 4; k++) begin : g_bank
     logic pin_clk;
+    logic wdata_clk;
     logic capture_clk;
 
     clock_gate u_pin_gate (
@@ -148,7 +149,18 @@ module tx_bank_port (
     logic [63:0] wdata_reg;
 
     always_ff @(posedge pin_clk) begin
-      addr_reg  <= access_addr[k];
+      addr_reg <= access_addr[k];
+    end
+
+    // Write data loads on writes alone. The macro ignores it on reads.
+    clock_gate u_wdata_gate (
+      .clk     (clk),
+      .enable  (write_here[k]),
+      .test_en (scan_en),
+      .gclk    (wdata_clk)
+    );
+
+    always_ff @(posedge wdata_clk) begin
       wdata_reg <= wr_data;
     end
 

@@ -6,6 +6,7 @@ module tx_channel_pipe (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        link_rst_n,
+  input  logic        scan_en,
 
   // From the distributor
   input  logic        in_valid,
@@ -91,6 +92,8 @@ module tx_channel_pipe (
     end
   end
 
+  // The output data loads whenever the port advances, idle or not, because
+  // the port shows it in every cycle. It stays on the free clock.
   always_ff @(posedge clk) begin
     if (advance) begin
       if (end_cut) begin
@@ -101,7 +104,21 @@ module tx_channel_pipe (
         out_data <= in_data;
       end
     end
-    if (push && !advance) begin
+  end
+
+  // The gate opens on a push while the output is full. The port's ready is
+  // left to the data path so that no port path ends at the gate.
+  logic skid_clk;
+
+  clock_gate u_skid_gate (
+    .clk     (clk),
+    .enable  (push && out_valid),
+    .test_en (scan_en),
+    .gclk    (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    if (!bb_tx_ready) begin
       skid_data <= in_data;
       skid_last <= in_last;
     end

@@ -90,6 +90,7 @@ module tx_distributor
   tx_split u_split (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .start_valid  (agg_valid),
     .start_ready  (split_ready),
     .words        (agg_words),
@@ -103,14 +104,21 @@ module tx_distributor
     .fill1        (split_fill1)
   );
 
-  always_ff @(posedge clk) begin
-    if (agg_valid && split_ready) begin
-      intake_node   <= agg_node;
-      intake_prio   <= agg_prio;
-      intake_page   <= agg_first_page;
-      intake_words  <= agg_words;
-      intake_frames <= agg_frames;
-    end
+  logic intake_clk;
+
+  clock_gate u_intake_gate (
+    .clk     (clk),
+    .enable  (agg_valid && split_ready),
+    .test_en (scan_en),
+    .gclk    (intake_clk)
+  );
+
+  always_ff @(posedge intake_clk) begin
+    intake_node   <= agg_node;
+    intake_prio   <= agg_prio;
+    intake_page   <= agg_first_page;
+    intake_words  <= agg_words;
+    intake_frames <= agg_frames;
   end
 
   // --------------------------------------------------------------------------
@@ -170,10 +178,17 @@ module tx_distributor
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (desc_read) begin
-      tx_desc_b_addr <= desc_addr;
-    end
+  logic desc_addr_clk;
+
+  clock_gate u_desc_addr_gate (
+    .clk     (clk),
+    .enable  (desc_read),
+    .test_en (scan_en),
+    .gclk    (desc_addr_clk)
+  );
+
+  always_ff @(posedge desc_addr_clk) begin
+    tx_desc_b_addr <= desc_addr;
   end
 
   clock_gate u_desc_gate (
@@ -312,8 +327,24 @@ module tx_distributor
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (walk_state == W_IDLE && split_valid) begin
+  // One gate covers the job, the walk and both fragment starts. The walk
+  // step's own conditions stay in the data path.
+  logic job_load;
+  logic walk_step;
+  logic walk_clk;
+
+  assign job_load  = (walk_state == W_IDLE) && split_valid;
+  assign walk_step = (walk_state == W_WALK) && walk_return;
+
+  clock_gate u_walk_gate (
+    .clk     (clk),
+    .enable  (job_load || walk_step),
+    .test_en (scan_en),
+    .gclk    (walk_clk)
+  );
+
+  always_ff @(posedge walk_clk) begin
+    if (job_load) begin
       job_node       <= intake_node;
       job_prio       <= intake_prio;
       job_first_page <= intake_page;
@@ -331,7 +362,7 @@ module tx_distributor
       walk_count     <= 6'd0;
     end
 
-    if (walk_state == W_WALK && walk_return) begin
+    if (walk_step) begin
       walk_first  <= 1'b0;
       walk_length <= length_now;
       walk_count  <= walk_count + 6'd1;
@@ -441,22 +472,31 @@ module tx_distributor
   assign seq_next    = seq_now + 12'd1;
   assign restart_now = restarting_table[job_node];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < NODES; i++) begin
-        node_seq[i] <= 12'd0;
-      end
-      node_restarting <= '1;
-    end else begin
-      for (int i = 0; i < NODES; i++) begin
-        if (cfg_node_restart[i]) begin
-          node_seq[i]        <= 12'd0;
-          node_restarting[i] <= 1'b1;
-        end else if (job_start && job_node == 4'(i)) begin
-          node_seq[i] <= seq_next;
-          if (seq_now == 12'd7) begin
-            node_restarting[i] <= 1'b0;
-          end
+  // One gate per node entry
+  for (genvar i = 0; i < NODES; i++) begin : g_seq
+    logic seq_hit;
+    logic seq_clk;
+
+    assign seq_hit = job_start && (job_node == 4'(i));
+
+    clock_gate u_seq_gate (
+      .clk     (clk),
+      .enable  (cfg_node_restart[i] || seq_hit),
+      .test_en (scan_en),
+      .gclk    (seq_clk)
+    );
+
+    always_ff @(posedge seq_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        node_seq[i]        <= 12'd0;
+        node_restarting[i] <= 1'b1;
+      end else if (cfg_node_restart[i]) begin
+        node_seq[i]        <= 12'd0;
+        node_restarting[i] <= 1'b1;
+      end else begin
+        node_seq[i] <= seq_next;
+        if (seq_now == 12'd7) begin
+          node_restarting[i] <= 1'b0;
         end
       end
     end
@@ -499,12 +539,19 @@ module tx_distributor
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (job_start) begin
-      header_seq     <= seq_now;
-      header_restart <= restart_now;
-      header_src     <= cfg_node_id;
-    end
+  logic header_clk;
+
+  clock_gate u_header_gate (
+    .clk     (clk),
+    .enable  (job_start),
+    .test_en (scan_en),
+    .gclk    (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    header_seq     <= seq_now;
+    header_restart <= restart_now;
+    header_src     <= cfg_node_id;
   end
 
   assign header0 = {9'(job_words - 10'd1), single, header_restart, job_prio, job_node, header_src, header_seq};
@@ -607,7 +654,19 @@ module tx_distributor
                             && shared_release[1] == shared_release[0]));
   assign shared_free[1] = reader_shared_done[1] && (shared_wait[shared_release[1]] == 2'b10);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic shared_take;
+  logic shared_clk;
+
+  assign shared_take = job_start && shared_needed;
+
+  clock_gate u_shared_gate (
+    .clk     (clk),
+    .enable  (shared_take || (|reader_shared_done)),
+    .test_en (scan_en),
+    .gclk    (shared_clk)
+  );
+
+  always_ff @(posedge shared_clk or negedge rst_n) begin
     if (!rst_n) begin
       shared_wait[0] <= 2'b00;
       shared_wait[1] <= 2'b00;
@@ -615,7 +674,7 @@ module tx_distributor
       shared_release <= 2'b00;
     end else begin
       for (int e = 0; e < 2; e++) begin
-        if (job_start && shared_needed && shared_alloc == 1'(e)) begin
+        if (shared_take && shared_alloc == 1'(e)) begin
           shared_wait[e] <= 2'b11;
         end else begin
           if (reader_shared_done[0] && shared_release[0] == 1'(e)) begin
@@ -626,7 +685,7 @@ module tx_distributor
           end
         end
       end
-      if (job_start && shared_needed) begin
+      if (shared_take) begin
         shared_alloc <= !shared_alloc;
       end
       for (int n = 0; n < 2; n++) begin
@@ -637,9 +696,18 @@ module tx_distributor
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (job_start && shared_needed) begin
-      shared_page[shared_alloc] <= cut_page;
+  for (genvar e = 0; e < 2; e++) begin : g_shared_page
+    logic page_clk;
+
+    clock_gate u_page_gate (
+      .clk     (clk),
+      .enable  (shared_take && (shared_alloc == 1'(e))),
+      .test_en (scan_en),
+      .gclk    (page_clk)
+    );
+
+    always_ff @(posedge page_clk) begin
+      shared_page[e] <= cut_page;
     end
   end
 

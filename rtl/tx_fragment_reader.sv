@@ -106,25 +106,38 @@ module tx_fragment_reader (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      look_page[0]   <= job_page;
-      look_length[0] <= job_length;
-    end else begin
-      if (look_pop) begin
-        look_page[0]   <= look_page[1];
-        look_length[0] <= look_length[1];
-        look_page[1]   <= look_page[2];
-        look_length[1] <= look_length[2];
-      end
-      if (look_push) begin
-        if (look_pop) begin
-          look_page[look_count - 2'd1]   <= fetch_page;
-          look_length[look_count - 2'd1] <= return_length;
-        end else begin
-          look_page[look_count]   <= fetch_page;
-          look_length[look_count] <= return_length;
+  // A push goes behind the last valid entry, which a pop in the same cycle
+  // moves down by one. The pop itself waits on the bank grant, so the gates
+  // open on the registered part of it and the data path keeps look_pop.
+  logic [1:0] push_index;
+  logic       pop_early;
+  logic [2:0] look_open;
+
+  assign push_index = look_pop ? look_count - 2'd1 : look_count;
+  assign look_open  = {look_push, look_push || pop_early, look_push || pop_early || start};
+
+  for (genvar e = 0; e < 3; e++) begin : g_look
+    logic look_clk;
+
+    clock_gate u_look_gate (
+      .clk     (clk),
+      .enable  (look_open[e]),
+      .test_en (scan_en),
+      .gclk    (look_clk)
+    );
+
+    always_ff @(posedge look_clk) begin
+      if (start) begin
+        if (e == 0) begin
+          look_page[e]   <= job_page;
+          look_length[e] <= job_length;
         end
+      end else if (look_push && push_index == 2'(e)) begin
+        look_page[e]   <= fetch_page;
+        look_length[e] <= return_length;
+      end else if (look_pop && e < 2) begin
+        look_page[e]   <= look_page[(e + 1) % 3];
+        look_length[e] <= look_length[(e + 1) % 3];
       end
     end
   end
@@ -152,17 +165,11 @@ module tx_fragment_reader (
       fetch_valid <= 1'b0;
       in_flight   <= 1'b0;
       discard     <= 1'b0;
-      pages_left  <= 5'd0;
-      frames_left <= 5'd0;
-      fetch_limit <= 6'd0;
     end else if (start) begin
       // A fetch of the previous job still in flight is dropped on return
       fetch_valid <= 1'b0;
       in_flight   <= fetch_pending && !fetch_return;
       discard     <= fetch_pending && !fetch_return;
-      pages_left  <= job_pages_left;
-      frames_left <= job_frames_left;
-      fetch_limit <= job_fetch_limit;
     end else begin
       if (fetch_valid && fetch_grant) begin
         fetch_valid <= 1'b0;
@@ -174,22 +181,43 @@ module tx_fragment_reader (
         in_flight <= 1'b0;
         discard   <= 1'b0;
       end
-      if (look_push) begin
-        fetch_limit <= fetch_limit - 6'd1;
-        if (pages_left != 5'd0) begin
-          pages_left <= pages_left - 5'd1;
-        end else begin
-          frames_left <= frames_left - 5'd1;
-          pages_left  <= 5'((return_length - 11'd1) >> 6);
-        end
+    end
+  end
+
+  // Fetch position
+  logic fetch_clk;
+
+  clock_gate u_fetch_gate (
+    .clk     (clk),
+    .enable  (start || look_push),
+    .test_en (scan_en),
+    .gclk    (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pages_left  <= 5'd0;
+      frames_left <= 5'd0;
+      fetch_limit <= 6'd0;
+    end else if (start) begin
+      pages_left  <= job_pages_left;
+      frames_left <= job_frames_left;
+      fetch_limit <= job_fetch_limit;
+    end else begin
+      fetch_limit <= fetch_limit - 6'd1;
+      if (pages_left != 5'd0) begin
+        pages_left <= pages_left - 5'd1;
+      end else begin
+        frames_left <= frames_left - 5'd1;
+        pages_left  <= 5'((return_length - 11'd1) >> 6);
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge fetch_clk) begin
     if (start) begin
       fetch_page <= job_next_page;
-    end else if (look_push) begin
+    end else begin
       fetch_page <= return_next;
     end
   end
@@ -262,6 +290,19 @@ module tx_fragment_reader (
 
   assign step_read   = step && (phase == PAYLOAD) && needs_read;
   assign look_pop    = step && (phase == PAYLOAD) && !is_subheader && page_end;
+
+  // Gate enables that cover step from registered state alone. They leave
+  // out the pair room and the bank grant, which stay in the data path.
+  logic payload_early;
+  logic read_early;
+  logic step_early;
+
+  assign payload_early = (phase == PAYLOAD) && slot_space && (head_valid || final_subheader);
+  assign read_early    = payload_early && needs_read;
+  assign pop_early     = payload_early && !is_subheader && page_end;
+  assign step_early    = payload_early
+                      || (slot_space && ((phase == HEAD0) || (phase == HEAD1) || (phase == FILL)));
+
   assign idle        = (phase == IDLE);
   assign header_done = (phase != HEAD0) && (phase != HEAD1);
 
@@ -297,39 +338,53 @@ module tx_fragment_reader (
     end
   end
 
+  // Fragment position. It loads in about half of all cycles, so it stays on
+  // the free clock.
   always_ff @(posedge clk) begin
     if (start) begin
       payload_left  <= job_payload;
-      fill_left     <= job_fill;
       frame_words   <= job_frame_words;
       word_in_page  <= job_word_in_page;
       frame_tail    <= job_frame_tail;
       word_fetched  <= 1'b0;
       on_first_page <= 1'b1;
-      shared_first  <= job_shared_first;
-      shared_last   <= job_shared_last;
-      final_known   <= job_final_known;
-      final_length  <= job_final_length;
-    end else if (step) begin
-      if (phase == PAYLOAD) begin
-        payload_left <= payload_left - 10'd1;
-        if (is_subheader) begin
-          frame_words  <= 9'((head_length + 11'd3) >> 2);
-          word_in_page <= 4'd0;
-          frame_tail   <= head_length[1:0];
-          word_fetched <= 1'b0;
-        end else begin
-          frame_words  <= frame_words - 9'd1;
-          word_in_page <= word_in_page + 4'd1;
-          word_fetched <= !word_in_page[0];
-          if (page_end) begin
-            on_first_page <= 1'b0;
-          end
+    end else if (step && phase == PAYLOAD) begin
+      payload_left <= payload_left - 10'd1;
+      if (is_subheader) begin
+        frame_words  <= 9'((head_length + 11'd3) >> 2);
+        word_in_page <= 4'd0;
+        frame_tail   <= head_length[1:0];
+        word_fetched <= 1'b0;
+      end else begin
+        frame_words  <= frame_words - 9'd1;
+        word_in_page <= word_in_page + 4'd1;
+        word_fetched <= !word_in_page[0];
+        if (page_end) begin
+          on_first_page <= 1'b0;
         end
       end
-      if (phase == FILL) begin
-        fill_left <= fill_left - 11'd1;
-      end
+    end
+  end
+
+  // Job constants and the fill count
+  logic job_clk;
+
+  clock_gate u_job_gate (
+    .clk     (clk),
+    .enable  (start || (phase == FILL)),
+    .test_en (scan_en),
+    .gclk    (job_clk)
+  );
+
+  always_ff @(posedge job_clk) begin
+    if (start) begin
+      fill_left    <= job_fill;
+      shared_first <= job_shared_first;
+      shared_last  <= job_shared_last;
+      final_known  <= job_final_known;
+      final_length <= job_final_length;
+    end else if (step && phase == FILL) begin
+      fill_left <= fill_left - 11'd1;
     end
   end
 
@@ -391,7 +446,17 @@ module tx_fragment_reader (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Request and tag tables
+  logic request_clk;
+
+  clock_gate u_request_gate (
+    .clk     (clk),
+    .enable  (read_early),
+    .test_en (scan_en),
+    .gclk    (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     if (step_read) begin
       rd_word     <= {head_page, word_in_page[3:1]};
       request_gap <= slots_since_read;
@@ -404,12 +469,26 @@ module tx_fragment_reader (
   logic [1:0]       free_head;
   logic [1:0]       free_tail;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge request_clk) begin
     if (step_read) begin
       tag_free[issue_id]   <= page_done && !shared_here;
       tag_shared[issue_id] <= page_done && shared_here;
-      if (page_done && !shared_here) begin
-        free_queue[free_tail] <= head_page;
+    end
+  end
+
+  for (genvar e = 0; e < 4; e++) begin : g_free
+    logic queue_clk;
+
+    clock_gate u_queue_gate (
+      .clk     (clk),
+      .enable  (read_early && page_done && !shared_here && (free_tail == 2'(e))),
+      .test_en (scan_en),
+      .gclk    (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
+      if (step_read) begin
+        free_queue[e] <= head_page;
       end
     end
   end
@@ -432,10 +511,17 @@ module tx_fragment_reader (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rd_data_valid && tag_free[return_id]) begin
-      free_page <= free_queue[free_head];
-    end
+  logic free_clk;
+
+  clock_gate u_free_gate (
+    .clk     (clk),
+    .enable  (rd_data_valid && tag_free[return_id]),
+    .test_en (scan_en),
+    .gclk    (free_clk)
+  );
+
+  always_ff @(posedge free_clk) begin
+    free_page <= free_queue[free_head];
   end
 
   // --------------------------------------------------------------------------
@@ -509,13 +595,25 @@ module tx_fragment_reader (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < SLOTS; i++) begin
-      if (slot_place[i]) begin
-        slot_last[i] <= last_slot;
-        slot_half[i] <= word_in_page[0];
-        slot_tail[i] <= (frame_words == 9'd1) ? frame_tail : 2'd0;
-        slot_read[i] <= needs_read ? issue_id : issue_id - 3'd1;
+  // Slot attributes, one gate for each pair of slots
+  for (genvar g = 0; g < SLOTS / 2; g++) begin : g_slot_pair
+    logic pair_clk;
+
+    clock_gate u_pair_gate (
+      .clk     (clk),
+      .enable  (step_early && (slot_end[2:1] == 2'(g))),
+      .test_en (scan_en),
+      .gclk    (pair_clk)
+    );
+
+    for (genvar i = 2 * g; i < 2 * g + 2; i++) begin : g_entry
+      always_ff @(posedge pair_clk) begin
+        if (slot_place[i]) begin
+          slot_last[i] <= last_slot;
+          slot_half[i] <= word_in_page[0];
+          slot_tail[i] <= (frame_words == 9'd1) ? frame_tail : 2'd0;
+          slot_read[i] <= needs_read ? issue_id : issue_id - 3'd1;
+        end
       end
     end
   end
@@ -574,5 +672,20 @@ module tx_fragment_reader (
 
   read_to_port : assert property (@(posedge clk)
     (slot_pop && slot_frame[slot_head] && !slot_stalled[slot_head]) |-> (slot_age[slot_head] <= 4'd6));
+
+  // --------------------------------------------------------------------------
+  // Gate enable cover
+  // --------------------------------------------------------------------------
+
+  // A load whose gate is closed is lost without a trace at the ports until
+  // the stale entry is used, so each early enable is checked against the load.
+  step_in_gate : assert property (@(posedge clk) disable iff (!rst_n)
+    step |-> step_early);
+
+  read_in_gate : assert property (@(posedge clk) disable iff (!rst_n)
+    step_read |-> read_early);
+
+  pop_in_gate : assert property (@(posedge clk) disable iff (!rst_n)
+    look_pop |-> pop_early);
 
 endmodule

@@ -5,6 +5,7 @@
 module tx_split (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Aggregate and loadings
   input  logic        start_valid,
@@ -193,7 +194,21 @@ module tx_split (
   assign start_ready  = (state == IDLE);
   assign result_valid = (state == DONE);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic take;
+  logic state_load;
+  logic state_clk;
+
+  assign take       = (state == IDLE) && start_valid;
+  assign state_load = take || ((state == DONE) && result_ready) || ((state != IDLE) && (state != DONE));
+
+  clock_gate u_state_gate (
+    .clk     (clk),
+    .enable  (state_load),
+    .test_en (scan_en),
+    .gclk    (state_clk)
+  );
+
+  always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       state      <= IDLE;
       step_count <= 3'd0;
@@ -201,14 +216,12 @@ module tx_split (
     end else begin
       case (state)
         IDLE: begin
-          if (start_valid) begin
-            if (loading0 != 10'd0 && loading1 != 10'd0) begin
-              state    <= PREPARE;
-              channels <= 2'b11;
-            end else begin
-              state    <= DONE;
-              channels <= (loading0 == 10'd0 && loading1 != 10'd0) ? 2'b10 : 2'b01;
-            end
+          if (loading0 != 10'd0 && loading1 != 10'd0) begin
+            state    <= PREPARE;
+            channels <= 2'b11;
+          end else begin
+            state    <= DONE;
+            channels <= (loading0 == 10'd0 && loading1 != 10'd0) ? 2'b10 : 2'b01;
           end
         end
         PREPARE: begin
@@ -226,11 +239,7 @@ module tx_split (
         CROSS:   state <= RANGE;
         RANGE:   state <= FILL;
         FILL:    state <= DONE;
-        DONE: begin
-          if (result_ready) begin
-            state <= IDLE;
-          end
-        end
+        DONE:    state <= IDLE;
         default: state <= IDLE;
       endcase
     end
@@ -240,20 +249,47 @@ module tx_split (
   // Datapath
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
+  // Each register has its own gate, opened in the steps that load it
+  logic work_load;
+  logic cross1_load;
+  logic share_load;
+  logic take_clk;
+  logic work_clk;
+  logic sum_clk;
+  logic round_clk;
+  logic cross0_clk;
+  logic cross1_clk;
+  logic share_clk;
+
+  assign work_load   = take || (state == PREPARE) || (state == DIVIDE) || (state == FILL);
+  assign cross1_load = (state == ROUND) || (state == CROSS);
+  assign share_load  = take || (state == RANGE);
+
+  // Aggregate
+  clock_gate u_take_gate (
+    .clk     (clk),
+    .enable  (take),
+    .test_en (scan_en),
+    .gclk    (take_clk)
+  );
+
+  always_ff @(posedge take_clk) begin
+    words_q <= words;
+    b0      <= loading0;
+    b1      <= loading1;
+  end
+
+  // Dividers and fill numerators
+  clock_gate u_work_gate (
+    .clk     (clk),
+    .enable  (work_load),
+    .test_en (scan_en),
+    .gclk    (work_clk)
+  );
+
+  always_ff @(posedge work_clk) begin
     case (state)
-      IDLE: begin
-        if (start_valid) begin
-          words_q <= words;
-          b0      <= loading0;
-          b1      <= loading1;
-          share   <= (loading0 == 10'd0 && loading1 != 10'd0) ? 10'd0 : words;
-          work0   <= 23'd0;
-          work1   <= 23'd0;
-        end
-      end
       PREPARE: begin
-        sum   <= {1'b0, b0} + {1'b0, b1};
         work0 <= {11'd0, words_q, 2'd0} + 23'd16;
         work1 <= {2'd0, product};
       end
@@ -261,41 +297,95 @@ module tx_split (
         work0 <= divide_two(work0, sum);
         work1 <= divide_two(work1, sum);
       end
-      ROUND: begin
-        symbols <= work0[10:0] + {10'd0, work0[22:12] != 11'd0};
-        nearest <= work1[9:0] + {9'd0, {work1[22:12], 1'b0} > {1'b0, sum}};
-        // S * (b0 + b1) from the division: N rounded up to a multiple of the sum
-        cross1  <= {8'd0, {1'b0, words_q, 2'd0} + 13'd16 - {2'd0, work0[22:12]}
-                          + ((work0[22:12] != 11'd0) ? {2'd0, sum} : 13'd0)};
-      end
-      PRODUCT: begin
-        cross0 <= product;
-      end
-      CROSS: begin
-        cross1 <= cross1 - cross0;
-      end
-      RANGE: begin
-        if (small0) begin
-          outcome <= ALL_ON_1;
-          share   <= 10'd0;
-        end else if (small1) begin
-          outcome <= ALL_ON_0;
-          share   <= words_q;
-        end else if (no_step) begin
-          outcome <= NO_STEP;
-          share   <= high_mark[9:0];
-        end else begin
-          outcome <= IN_RANGE;
-          share   <= clamped;
-        end
-      end
       FILL: begin
         work0 <= numerator0;
         work1 <= numerator1;
       end
       default: begin
+        work0 <= 23'd0;
+        work1 <= 23'd0;
       end
     endcase
+  end
+
+  // Divisor
+  clock_gate u_sum_gate (
+    .clk     (clk),
+    .enable  (state == PREPARE),
+    .test_en (scan_en),
+    .gclk    (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    sum <= {1'b0, b0} + {1'b0, b1};
+  end
+
+  // Rounded quotients
+  clock_gate u_round_gate (
+    .clk     (clk),
+    .enable  (state == ROUND),
+    .test_en (scan_en),
+    .gclk    (round_clk)
+  );
+
+  always_ff @(posedge round_clk) begin
+    symbols <= work0[10:0] + {10'd0, work0[22:12] != 11'd0};
+    nearest <= work1[9:0] + {9'd0, {work1[22:12], 1'b0} > {1'b0, sum}};
+  end
+
+  // Cross products
+  clock_gate u_cross0_gate (
+    .clk     (clk),
+    .enable  (state == PRODUCT),
+    .test_en (scan_en),
+    .gclk    (cross0_clk)
+  );
+
+  always_ff @(posedge cross0_clk) begin
+    cross0 <= product;
+  end
+
+  clock_gate u_cross1_gate (
+    .clk     (clk),
+    .enable  (cross1_load),
+    .test_en (scan_en),
+    .gclk    (cross1_clk)
+  );
+
+  always_ff @(posedge cross1_clk) begin
+    if (state == ROUND) begin
+      // S * (b0 + b1) from the division: N rounded up to a multiple of the sum
+      cross1 <= {8'd0, {1'b0, words_q, 2'd0} + 13'd16 - {2'd0, work0[22:12]}
+                       + ((work0[22:12] != 11'd0) ? {2'd0, sum} : 13'd0)};
+    end else begin
+      cross1 <= cross1 - cross0;
+    end
+  end
+
+  // Share and range outcome
+  clock_gate u_share_gate (
+    .clk     (clk),
+    .enable  (share_load),
+    .test_en (scan_en),
+    .gclk    (share_clk)
+  );
+
+  always_ff @(posedge share_clk) begin
+    if (state == IDLE) begin
+      share <= (loading0 == 10'd0 && loading1 != 10'd0) ? 10'd0 : words;
+    end else if (small0) begin
+      outcome <= ALL_ON_1;
+      share   <= 10'd0;
+    end else if (small1) begin
+      outcome <= ALL_ON_0;
+      share   <= words_q;
+    end else if (no_step) begin
+      outcome <= NO_STEP;
+      share   <= high_mark[9:0];
+    end else begin
+      outcome <= IN_RANGE;
+      share   <= clamped;
+    end
   end
 
   // --------------------------------------------------------------------------
