@@ -68,6 +68,43 @@ set root_x      [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
 set root_y      [expr {[um [$core yMax]] - $root_depth}]
 
 # ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+
+# Each clock gate moves to the middle of the registers that it clocks, so
+# that its own tree starts beside them and it joins the tap of their slice.
+# The placer leaves gates where their enable logic pulls them, often
+# hundreds of microns away.
+set moved 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $clock_gate_master} {
+        continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+        continue
+    }
+    set x 0
+    set y 0
+    set registers {}
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend registers [$iterm getInst]
+        }
+    }
+    foreach register $registers {
+        set box [$register getBBox]
+        incr x [expr {([$box xMin] + [$box xMax]) / 2 / [llength $registers]}]
+        incr y [expr {([$box yMin] + [$box yMax]) / 2 / [llength $registers]}]
+    }
+    if {[llength $registers]} {
+        $inst setLocation $x $y
+        incr moved
+    }
+}
+puts "Clock tree: $moved clock gates moved to their registers"
+
+# ----------------------------------------------------------------------------
 # Sinks
 # ----------------------------------------------------------------------------
 
@@ -216,42 +253,6 @@ foreach iterm [[$ring_bterm getNet] getITerms] {
 set ring_root [buffer_pins $ring_loads ring_clk_root \
     [expr {[um [$core xMin]] + $root_depth}] [um [expr {([$ring_box yMin] + [$ring_box yMax]) / 2}]]]
 lappend trunk_insts $ring_root
-
-# ----------------------------------------------------------------------------
-# Clock gates
-# ----------------------------------------------------------------------------
-
-# Each clock gate moves to the middle of the registers that it clocks, so
-# that its own tree starts beside them. The placer leaves gates where their
-# enable logic pulls them, often hundreds of microns away.
-set moved 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $clock_gate_master} {
-        continue
-    }
-    set gated [[$inst findITerm GCLK] getNet]
-    if {$gated eq "NULL"} {
-        continue
-    }
-    set x 0
-    set y 0
-    set registers {}
-    foreach iterm [$gated getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend registers [$iterm getInst]
-        }
-    }
-    foreach register $registers {
-        set box [$register getBBox]
-        incr x [expr {([$box xMin] + [$box xMax]) / 2 / [llength $registers]}]
-        incr y [expr {([$box yMin] + [$box yMax]) / 2 / [llength $registers]}]
-    }
-    if {[llength $registers]} {
-        $inst setLocation $x $y
-        incr moved
-    }
-}
-puts "Clock tree: $moved clock gates moved to their registers"
 
 # ----------------------------------------------------------------------------
 # Leaf trees
