@@ -486,20 +486,26 @@ module tx_distributor
       .gclk    (seq_clk)
     );
 
+    logic [11:0] seq_q;
+    logic        restarting_q;
+
     always_ff @(posedge seq_clk or negedge rst_n) begin
       if (!rst_n) begin
-        node_seq[i]        <= 12'd0;
-        node_restarting[i] <= 1'b1;
+        seq_q        <= 12'd0;
+        restarting_q <= 1'b1;
       end else if (cfg_node_restart[i]) begin
-        node_seq[i]        <= 12'd0;
-        node_restarting[i] <= 1'b1;
+        seq_q        <= 12'd0;
+        restarting_q <= 1'b1;
       end else begin
-        node_seq[i] <= seq_next;
+        seq_q <= seq_next;
         if (seq_now == 12'd7) begin
-          node_restarting[i] <= 1'b0;
+          restarting_q <= 1'b0;
         end
       end
     end
+
+    assign node_seq[i]        = seq_q;
+    assign node_restarting[i] = restarting_q;
   end
 
   // --------------------------------------------------------------------------
@@ -706,9 +712,13 @@ module tx_distributor
       .gclk    (page_clk)
     );
 
+    logic [7:0] page_q;
+
     always_ff @(posedge page_clk) begin
-      shared_page[e] <= cut_page;
+      page_q <= cut_page;
     end
+
+    assign shared_page[e] = page_q;
   end
 
   assign free_valid[0]   = free_own[0] || shared_free[0];

@@ -126,20 +126,26 @@ module tx_fragment_reader (
       .gclk    (look_clk)
     );
 
+    logic [7:0]  page_q;
+    logic [10:0] length_q;
+
     always_ff @(posedge look_clk) begin
       if (start) begin
         if (e == 0) begin
-          look_page[e]   <= job_page;
-          look_length[e] <= job_length;
+          page_q   <= job_page;
+          length_q <= job_length;
         end
       end else if (look_push && push_index == 2'(e)) begin
-        look_page[e]   <= fetch_page;
-        look_length[e] <= return_length;
+        page_q   <= fetch_page;
+        length_q <= return_length;
       end else if (look_pop && e < 2) begin
-        look_page[e]   <= look_page[(e + 1) % 3];
-        look_length[e] <= look_length[(e + 1) % 3];
+        page_q   <= look_page[(e + 1) % 3];
+        length_q <= look_length[(e + 1) % 3];
       end
     end
+
+    assign look_page[e]   = page_q;
+    assign look_length[e] = length_q;
   end
 
   // --------------------------------------------------------------------------
@@ -486,11 +492,15 @@ module tx_fragment_reader (
       .gclk    (queue_clk)
     );
 
+    logic [7:0] page_q;
+
     always_ff @(posedge queue_clk) begin
       if (step_read) begin
-        free_queue[e] <= head_page;
+        page_q <= head_page;
       end
     end
+
+    assign free_queue[e] = page_q;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -607,14 +617,24 @@ module tx_fragment_reader (
     );
 
     for (genvar i = 2 * g; i < 2 * g + 2; i++) begin : g_entry
+      logic       last_q;
+      logic       half_q;
+      logic [1:0] tail_q;
+      logic [2:0] read_q;
+
       always_ff @(posedge pair_clk) begin
         if (slot_place[i]) begin
-          slot_last[i] <= last_slot;
-          slot_half[i] <= word_in_page[0];
-          slot_tail[i] <= (frame_words == 9'd1) ? frame_tail : 2'd0;
-          slot_read[i] <= needs_read ? issue_id : issue_id - 3'd1;
+          last_q <= last_slot;
+          half_q <= word_in_page[0];
+          tail_q <= (frame_words == 9'd1) ? frame_tail : 2'd0;
+          read_q <= needs_read ? issue_id : issue_id - 3'd1;
         end
       end
+
+      assign slot_last[i] = last_q;
+      assign slot_half[i] = half_q;
+      assign slot_tail[i] = tail_q;
+      assign slot_read[i] = read_q;
     end
   end
 
