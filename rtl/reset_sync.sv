@@ -22,7 +22,15 @@ module reset_sync (
     end
   end
 
-  // In test mode the reset pin drives every register directly.
-  assign rst_n_out = test_mode ? rst_n_in : stage2;
+  // In test mode the reset pin drives every register directly. The bypass is
+  // a kit mux, because synthesis otherwise adds the term rst_n_in & stage2,
+  // which test_mode does not block, and the pin then reaches the clock gates'
+  // enables in functional mode.
+  sg13g2_mux2_1 bypass_mux (
+    .A0 (stage2),
+    .A1 (rst_n_in),
+    .S  (test_mode),
+    .X  (rst_n_out)
+  );
 
 endmodule
