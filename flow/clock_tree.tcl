@@ -240,8 +240,10 @@ dict for {macro pins} $macro_pins {
 # ----------------------------------------------------------------------------
 
 # One buffer beside the ring_clk pin drives the ring clock's tree. It is
-# padded later to the core clock's arrival, so that both trees are in phase
-# in scan shift, where the tester drives both clock pins together.
+# padded later to the core clock's arrival. The scan inputs are timed
+# against both clocks' mean arrivals, so in scan shift a ring tree that is
+# early by its own insertion delay fails hold from scan_in into the first
+# clk register of a chain. The lockup latches alone would not need it.
 set ring_bterm [$block findBTerm $ring_clock_port]
 set ring_box   [$ring_bterm getBBox]
 set ring_loads {}
@@ -262,30 +264,88 @@ detailed_placement
 
 # The trees behind the clock gates are built first, so that the trees below
 # the taps see their insertion delay and balance gated against free
-# registers. The trunk stays as it stands.
+# registers. The trunk stays as it stands. A gate with few registers gets
+# no tree.
 set gated_nets {}
+set direct_gates 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $clock_gate_master} {
-        set gated [[$inst findITerm GCLK] getNet]
-        if {$gated ne "NULL"} {
-            lappend gated_nets [$gated getName]
+    if {[[$inst getMaster] getName] ne $clock_gate_master} {
+        continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+        continue
+    }
+    set sinks 0
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr sinks
         }
     }
+    if {$sinks <= $gate_direct_sinks} {
+        incr direct_gates
+    } else {
+        lappend gated_nets [$gated getName]
+    }
 }
+puts "Clock tree: [llength $gated_nets] gated trees, $direct_gates gates drive their registers directly"
+
 set tap_nets {}
 for {set index 0} {$index < $trunk_taps} {incr index} {
     lappend tap_nets [[[$level_inst($tap_level,$index) findITerm X] getNet] getName]
 }
 set ring_net [[[$ring_root findITerm X] getNet] getName]
 
-foreach nets [list $gated_nets [concat $tap_nets [list $ring_net]]] {
+# Leaf buffers below a net, those that drive registers alone
+proc leaf_buffers_below {net} {
+    set leaves {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [[$inst getMaster] getName] ni $::leaf_buffers} {
+            continue
+        }
+        set below [leaf_buffers_below [[$inst findITerm X] getNet]]
+        if {[llength $below]} {
+            lappend leaves {*}$below
+        } else {
+            lappend leaves $inst
+        }
+    }
+    return $leaves
+}
+
+# The tree builder resizes the gated trees to the largest buffer allowed
+# when it balances them against the free registers below the taps, which
+# gave drive 16 leaves for about three registers each. Drive 16 is barred,
+# and the gated trees' leaves are held as sized to their loads while the
+# tap trees are built, so that only their upper levels and the gates'
+# places in the tap trees serve the balance.
+set_dont_use $barred_buffers
+
+if {[llength $gated_nets]} {
     clock_tree_synthesis \
-        -clk_nets $nets \
+        -clk_nets $gated_nets \
         -buf_list $leaf_buffers \
+        -max_slew $leaf_max_slew \
         -sink_clustering_size $leaf_cluster_size \
         -sink_clustering_max_diameter $leaf_cluster_diameter \
         -max_skew $leaf_max_skew
 }
+foreach net_name $gated_nets {
+    foreach leaf [leaf_buffers_below [$block findNet $net_name]] {
+        $leaf setDoNotTouch 1
+    }
+}
+
+clock_tree_synthesis \
+    -clk_nets [concat $tap_nets [list $ring_net]] \
+    -buf_list $leaf_buffers \
+    -max_slew $leaf_max_slew \
+    -sink_clustering_size $leaf_cluster_size \
+    -sink_clustering_max_diameter $leaf_cluster_diameter \
+    -max_skew $leaf_max_skew
+
+unset_dont_use $barred_buffers
 
 # The tree builder leaves a net of ten sinks or fewer unbuffered, which can
 # pass the fanout limit. Such loads are split into groups under buffers.
