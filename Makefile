@@ -508,6 +508,34 @@ ci-early: $(BUILD)/6_detail_place.odb
 	@tail -n 1 $(CI_DIR)/signoff_early.out | grep -qE '$(SIGNOFF_ACCEPTED)'
 
 # ----------------------------------------------------------------------------
+# Clock gate faults
+# ----------------------------------------------------------------------------
+
+# Each patch narrows one gate enable in a copy of the sources. The bench, run
+# by the sign-off command on that copy, must fail on the assertion that the
+# patch is named after. The copies are independent, so make -j3 runs three.
+GATE_FAULT_DIR     := build/gate_faults
+GATE_FAULT_SOURCES := design.json Makefile rtl tb doc constraints signoff
+GATE_FAULTS        := $(addprefix gate-fault-,$(basename $(notdir $(wildcard tests/cases/faults/*.patch))))
+
+.PHONY: gate-faults $(GATE_FAULTS)
+
+gate-faults: $(GATE_FAULTS)
+	@echo "gate-faults: the bench fails on each patched copy with its own assertion, as it must"
+
+$(GATE_FAULTS): gate-fault-%: tests/cases/faults/%.patch
+	@rm -rf $(GATE_FAULT_DIR)/$*
+	@mkdir -p $(GATE_FAULT_DIR)/$*
+	@cp -r $(GATE_FAULT_SOURCES) $(GATE_FAULT_DIR)/$*/
+	@patch -s -p1 -d $(GATE_FAULT_DIR)/$* < $<
+	@if (cd $(GATE_FAULT_DIR)/$* && $(SIGNOFF_RUN) signoff/$(DESIGN).toml --only design,bench --out result) \
+	        > $(GATE_FAULT_DIR)/$*.log 2>&1; then \
+	    echo "$@: the bench passed the patched copy"; exit 1; \
+	fi
+	@grep -m 1 "Assertion failed in .*\.$*: " $(GATE_FAULT_DIR)/$*.log || \
+	    { echo "$@: the bench failed without $* firing, see $(GATE_FAULT_DIR)/$*.log"; exit 1; }
+
+# ----------------------------------------------------------------------------
 # Scan shift simulation
 # ----------------------------------------------------------------------------
 

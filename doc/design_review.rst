@@ -20,6 +20,13 @@ on the design as it then stood. R17 failed there and led to a change of the
 design. The others passed, because the specification had already settled
 them, and the design was left as it was.
 
+Release 1.1 gates the clocks of about 3,900 holding registers to recover
+power (specification, section 8.1). That change was reviewed for the
+hazards that clock gating brings, R20 to R26. The testbench was not changed
+for it, so each hazard is covered by existing tests, by assertions in the
+RTL that every bench run checks, or by a sign-off check. R22 and R26 failed
+on the first gated design and led to the fixes given.
+
 .. list-table:: Review findings
    :header-rows: 1
    :widths: 4 36 7 30 23
@@ -184,3 +191,75 @@ them, and the design was left as it was.
        the aggregate goes whole on channel 0 as a single fragment, so the
        distributor never waits on it.
      - ``zero_loading`` (both loadings cleared under an open aggregate, and a move between channels through 0, 0)
+   * - R20
+     - An early gate enable misses a load. Where the exact load waits on
+       the bank grant (fragment readers) or on the window check (tracker,
+       receive lanes), the gate opens on a wider enable built from
+       registers. A case that the wide enable leaves out would lose a write,
+       for example a link written while ``page_ready`` falls.
+     - high
+     - Every gate's enable includes every condition that loads a register
+       behind it, and the exact condition stays in the data path.
+       Assertions check that each load lies inside an open gate
+       (``step_in_gate``, ``read_in_gate``, ``pop_in_gate``,
+       ``take_gate_open``, ``refill_gate_open``, ``link_gate_open``,
+       ``hold_gate_open``, ``verdict_gate_open``, ``map_gate_covers``,
+       ``mask_gate_covers``, ``slot_gate_covers``, ``timer_gate_covers``,
+       ``load_out_dispatches``, ``search_current``).
+     - every bench run checks the assertions; ``workload``, ``backpressure,bank_full,lane_full``, ``classify,zero_loading,drop_pages``, ``reorder``, ``window_resume``, ``every_source``
+   * - R21
+     - A table entry is written in the cycle its gate opens. The latch passes
+       the clock edge that ends the cycle in which the enable is high, so a
+       gate that opened one cycle late would lose the write: the first link
+       of a receive page, a page pool map bit, a node's sequence number at a
+       job start.
+     - high
+     - Every enable is formed in the same cycle as the write it covers,
+       never from the registered write.
+     - ``drop_pages``, ``bank_full``, ``lane_full`` (lanes and page pool), ``restart,two_sources`` (sequence numbers), ``every_source`` (tracker slots), ``workload``
+   * - R22
+     - A register with an asynchronous reset behind a closed gate. The
+       silicon resets it without a clock, but a simulation that starts with
+       the synchronized reset already low sees no falling edge and never
+       loads the reset value. The first gated design read 0 free pages after
+       reset and hung in 11 of the 16 bench runs.
+     - high
+     - Gates of registers with a reset value also open while the core reset
+       is asserted, as the register file's gates did in release 1.0. The
+       term is the reset synchronizer's output, which releases on the clock.
+     - every bench run (``STATUS`` is read after reset), ``resets``, ``reset_cut``, four-state reset simulation (``make xsim``), gate-level simulation from random starts
+   * - R23
+     - A gate enable taken from a synchronizer's first stage, from the ring
+       clock domain or from the reset pin itself would make a new crossing
+       into the latch.
+     - medium
+     - Enables come only from core-domain registers and the synchronized
+       core reset. The configuration fields come from core-domain registers
+       of the register file.
+     - sign-off crossings check (every path into a gate is in one domain)
+   * - R24
+     - A gated register is read in the cycle it is written, for example a
+       lane's link table while the deaggregator follows it, or a node's
+       sequence number while the next job for that node starts.
+     - medium
+     - Unchanged from release 1.0: the reader sees the old value. No bypass
+       was added and no read moved.
+     - ``workload``, ``restart,two_sources``, ``fcs,cut_fragment``
+   * - R25
+     - An idle source's reorder timer gate stays closed once the timer holds
+       ``REORDER_TIME``. A write of ``REORDER_TIME`` while the source is idle
+       must open it again, or the next aggregate times out on the old value.
+     - medium
+     - The idle enable compares the timer with the register, so a new value
+       opens the gate until the timer has loaded it.
+     - ``reorder`` (writes ``REORDER_TIME`` while the sources are idle and counts two timeouts), ``timer_gate_covers``
+   * - R26
+     - The reset bypass of each reset synchronizer (``test_mode ? rst_n :
+       stage2``) was built by synthesis with the term ``rst_n & stage2``,
+       which ``test_mode`` does not block. In functional mode the reset pin
+       then reached the clock gates' enables through logic, outside the
+       reset scheme, and gave the worst setup path (+0.179 ns).
+     - medium
+     - The bypass is a kit mux cell in the synchronizer wrapper, so the pin
+       stays behind its select.
+     - sign-off crossings and slack checks (run signoff-06)

@@ -47,4 +47,6 @@ release-1.0 da98ec4  ECO sign-off +0.387   0.000     +0.075    n/a       0     1
                                                                                              --release PASS
 power-01    da98ec4  power report +0.577   0.000     +0.071    0 short   0     1.374 cells  62.6 mW read by group,
                                                                                              unit, register and tree
+gating-01   49aa2e1  bench        n/a      n/a       n/a       n/a       n/a   n/a          14 of 14 gate assertions
+                                                                                             fail on narrowed enables
 =========== ======== ============ ======== ========= ========= ========= ===== ============ ===========================
