@@ -42,8 +42,10 @@ def read_power(path):
                 values = [float(field) for field in fields[2:]]
             except ValueError:
                 raise InputError(f"{path}:{number}: a power figure is no number: {line.strip()!r}")
-            if not all(math.isfinite(value) and value >= 0.0 for value in values):
-                raise InputError(f"{path}:{number}: a power figure is negative or not finite")
+            # Liberty may give a cell a slightly negative internal power (the
+            # antenna diodes do), so only the total must not be negative.
+            if not all(math.isfinite(value) for value in values) or values[-1] < 0.0:
+                raise InputError(f"{path}:{number}: a power figure is not finite, or the total is negative")
             internal, switching, leakage, total = values
             if not math.isclose(internal + switching + leakage, total, rel_tol=1e-6, abs_tol=1e-15):
                 raise InputError(f"{path}:{number}: internal, switching and leakage do not add up to total_w")

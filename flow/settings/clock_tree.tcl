@@ -26,7 +26,9 @@ set leaf_max_slew          0.16
 set leaf_cluster_size      8
 set leaf_cluster_diameter  60.0
 set leaf_max_skew          0.15
-set leaf_split_master      sg13g2_buf_4
+
+# A split drives up to eight of a tap's tree buffers, about 190 fF
+set leaf_split_master      sg13g2_buf_8
 set clock_gate_master      sg13g2_slgcp_1
 
 # A gate with this many registers or fewer drives them itself: at 7 ns/pF,
