@@ -21,9 +21,10 @@ set case_ports             {scan_en test_mode}
 set slew_margin            20
 set cap_margin             20
 
-# Setup is repaired with a small margin for the routes to come. Hold keeps
-# 0.1 ns in hand, which the SRAM inputs needed on this kit.
-set setup_margin           0.05
+# Setup is repaired to 0.35 ns, so that the base keeps the 0.3 ns that the
+# specification asks for at the slow corner once routed. Hold keeps 0.1 ns
+# in hand, which the SRAM inputs needed on this kit.
+set setup_margin           0.35
 set hold_margin            0.1
 set routed_hold_margin     0.05
 
