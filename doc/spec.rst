@@ -363,18 +363,24 @@ since it is flat.
 ``clk`` enters at the middle of the north edge. A root buffer under the pin
 drives a mirrored trunk along the middle of the centre channel to eight taps,
 with repeaters on the long segments, and leaf trees grow from the taps. The
-188 clock gates (``sg13g2_slgcp_1`` behind ``clock_gate``, test enable on
-``scan_en``) are moved to the middle of their registers before the leaf trees
-are built, and the trees behind the gates are built first. Each tap is then
-padded until its mean arrival matches the latest one. Every SRAM has its own
-branch, padded to arrive 1.0 ns ahead of the register mean, which gives the
-read-to-capture paths the early clock of section 9. Port registers are kept
-within 300 ps of the mean arrival.
+399 clock gates (``sg13g2_slgcp_1`` behind ``clock_gate``, test enable on
+``scan_en``, section 8.1) are moved to the middle of their registers before
+the taps are assigned, so that each gate joins the tap of its registers'
+slice. The trees behind the gates are built first, from drive 2, 4 and 8
+buffers at a slew aim of 0.16 ns at the slow corner, and their leaves are
+held while the tap trees are built, so that only their upper levels and the
+gates' places in the tap trees serve the balance. Drive 16 is kept for the
+trunk. A gate with four registers or fewer drives them itself. Each tap is
+then padded until its mean arrival matches the latest one. Every SRAM has
+its own branch, padded to arrive 1.0 ns ahead of the register mean, which
+gives the read-to-capture paths the early clock of section 9. Port registers
+are kept within 300 ps of the mean arrival.
 
 ``ring_clk`` stays local to the west end. Its root buffer is padded to the
-mean arrival of ``clk``, so that the two trees are in phase in scan shift,
-where the tester drives both pins together. The tree is held fixed through
-every later repair.
+mean arrival of ``clk``. The scan inputs are timed against both clocks' mean
+arrivals, and without the padding the ring tree arrives about 1.8 ns early,
+so that scan shift fails hold from ``scan_in`` into the first ``clk``
+register of a chain. The tree is held fixed through every later repair.
 
 Full scan uses eight chains of about equal length, stitched by location from
 ``scan_in`` on the west to ``scan_out`` on the east. The ``ring_clk``
@@ -382,6 +388,63 @@ registers come first on their chains, so each chain changes clock at most
 once, from ``ring_clk`` to ``clk``, through a lockup latch
 (``sg13g2_dllrq_1``). ``scan_en`` has its own buffer tree, and no chain ends
 on a synchronizer's first stage.
+
+8.1 Clock gating
+----------------
+
+A register group is clocked through a gate when it holds at least four
+flops and its load enable is high in under 50% of the workload's cycles.
+A table whose entries are 8 bits or wider gets a gate for each entry.
+Narrower entries are gated in groups (eight receive pages, sixteen transmit
+pages, four queues, two reader slots), and each entry keeps its own write
+condition in the data path. The limits follow from the per-instance power
+of release 1.0 (run power-01). A flop that is clocked while it holds draws
+about 5 uW, and its share of a leaf buffer about 1 uW more, while a gate
+whose clock runs in every cycle draws about 2.6 uW. A group of n flops at
+enable duty d therefore pays for its gate when n (1 - d) x 6 uW exceeds
+2.6 uW, and at the rule's limits (n = 4, d = 0.5) a gate saves about 9 uW.
+Registers that load in most cycles (the Ethernet input stage, the channel
+output registers, counters and pipeline valid flags), synchronizers and the
+ring clock domain stay on the free clock.
+
+Each enable is formed in the cycle of the write that it covers, from
+registers and state. Where the exact load waits on a late signal (the bank
+grant in the fragment readers, the window check in the tracker and the
+receive lanes), the gate opens on a wider enable formed from registers and
+the exact condition stays in the data path. An assertion then checks that
+every load lies inside an open gate. The gate is clocked at its place in the
+tap tree, earlier than its registers by the gated tree's delay, so its enable
+has that much less time than the data. Gates of registers with a reset value
+also open while the synchronized core reset is asserted (design review,
+R22). Each reset synchronizer's test-mode bypass is a kit mux cell, so that
+the reset pin stays behind its select (R26).
+
+The table below gives the gates by unit in release 1.0 and 1.1 and the
+flops behind them in 1.1, from the synthesized netlist and the power report
+of run signoff-06.
+
+====================== ========== ========== =============
+Unit                   Gates, 1.0 Gates, 1.1 Flops, 1.1
+====================== ========== ========== =============
+``rx_ingress`` x2      4          62         2,102
+``rx_deaggregator``    19         25         838
+``rx_tracker``         25         38         874
+``tx_distributor``     17         74         1,609
+``tx_page_pool``       0          50         622
+``tx_queues``          25         32         1,342
+``tx_packer``          26         34         721
+``tx_bank_port``       10         14         676
+``tx_ingress``         6          10         417
+``tx_channel_pipe`` x2 0          2          66
+``tx_classifier``      1          2          31
+``reg_file``           52         52         1,303
+``reg_bridge``         4          4          164
+Total                  189        399        10,765
+====================== ========== ========== =============
+
+Of 11,430 flops, 10,765 are behind a gate and 665 run on a free clock
+(550 on ``clk``, 115 on ``ring_clk``). The distributor's count includes its
+split divider and both fragment readers.
 
 9 Budgets
 =========
@@ -485,9 +548,11 @@ and are not resolved.
 * The page reserve and the progress argument of the receive lanes assume that
   each channel delivers a source's fragments in order and that an aggregate's
   two fragments together hold at most 512 payload words.
-* The testbench catches every mutant of 30 over all modules and 19 of 20 in
-  control logic. The survivor is equivalent to the design, but the proof of
-  the mutant check does not finish on it. It holds the distributor's cut-page
+* In release 1.1 the mutant check draws new mutants, because the RTL
+  changed, and the testbench was not changed with it. Three survive (run
+  signoff-06), mutants 90, 28 and 103. Mutant 90, which also survived in
+  release 1.0, is equivalent to the design, but the proof of the mutant
+  check does not finish on it. It holds the distributor's cut-page
   compare (``walk_index == cut_data[8:4]``) at 1 where it enables the write
   of ``cut_word_in_page``, so the walk also writes the register on the pages
   of the cut frame before the cut page. The value is ``cut_data[3:0]`` on
@@ -502,6 +567,20 @@ and are not resolved.
   fill words without using the word position, or a pair with payload on both
   channels, whose walk writes the register again. No port differs in any
   cycle.
+* Mutant 28 inverts bit 33 of the page pool's frame mask in the OR that
+  opens group 2's mask and map gates (``mask_any``). Where another bit of
+  the group is set, or none is, the gate opens as before or more often,
+  which changes no register. It differs only when page 33 is the one page
+  of its group in a frame's mask at a decision or a drop: the gate then
+  stays closed and the mask bit is not cleared. The assertion
+  ``mask_gate_covers`` reports that case, but the workload of the locked
+  testbench never reaches it. A directed test of a frame whose pages all
+  lie in other groups except page 33 would kill it.
+* Mutant 103 holds ``job_load`` at 0 where it loads the distributor's
+  ``job_frames``, the frame count that starts the fragment readers' frame
+  counts. The testbench does not see the stale count. It was not shown to
+  be equivalent, and no test of the locked testbench reaches a fragment
+  whose output depends on it.
 * After a reorder timeout the held aggregates are released one at a time.
   A fragment that arrives 16 or more ahead of the base before the window has
   emptied is rejected, so a sender that kept sending loses that aggregate
@@ -509,3 +588,9 @@ and are not resolved.
 * An aggregate whose loadings were both set to 0 after its frames were
   queued is sent whole on channel 0, where the destination has no capacity.
   Whether the baseband carries or drops it is up to the baseband.
+* The packer's assertion ``load_out_dispatches`` checks that a load of the
+  output registers goes with a dispatch from a ready slot. Dispatch already
+  implies ``load_out`` by construction, so the assertion catches a grant
+  that misses a ready slot (run gating-01) but not a ``load_out`` that is
+  itself narrowed. Such a fault would leave an aggregate unsent, which the
+  testbench's end-of-run checks should report. That case was not tried.
