@@ -221,6 +221,17 @@ proc area_sum {pairs} {
     return $total
 }
 
+# The abstract gives a pin's gate area once for each layer from which the
+# gates are reached, each entry counting all gates below that layer, so the
+# pin's whole gate area is the largest entry
+proc area_reached {pairs} {
+    set largest 0.0
+    foreach pair $pairs {
+        set largest [expr {max($largest, [lindex $pair 0])}]
+    }
+    return $largest
+}
+
 if {$step eq "flat" && $corner eq "slow"} {
     set die    [$block getDieArea]
     set width  [$die dx]
@@ -340,8 +351,8 @@ if {$step eq "flat" && $corner eq "slow"} {
         if {$mterm eq "NULL"} {
             continue
         }
-        set lef_gate [expr {[$mterm hasDefaultAntennaModel] ? [area_sum [[$mterm getDefaultAntennaModel] getGateArea]] : 0.0}]
-        set lef_diffusion [area_sum [$mterm getDiffArea]]
+        set lef_gate [expr {[$mterm hasDefaultAntennaModel] ? [area_reached [[$mterm getDefaultAntennaModel] getGateArea]] : 0.0}]
+        set lef_diffusion [area_reached [$mterm getDiffArea]]
         set present [expr {[$bterm getIoType] eq "INPUT" ? $lef_gate > 0 : $lef_diffusion > 0}]
         if {$present && abs($lef_gate - $gate) <= $area_tolerance && abs($lef_diffusion - $diffusion) <= $area_tolerance} {
             incr annotated
