@@ -441,15 +441,14 @@ SIGNOFF_BASE_CHECKS := check-cells check-cells-fails check-floorplan scan-sim sc
 SIGNOFF_ECO_CHECKS  := eco-timing eco-check-cells check-kept check-kept-fails check-views check-views-fails eco-scan-sim \
                        eco-check-handoff eco-check-handoff-fails
 
-# The two sign-off runs go side by side, which the machine's memory allows
-# at this size, and their outputs are shown in turn.
+# The two sign-off runs go one after the other. With the kit's extra DRC
+# rules, the two side by side ran out of the machine's 47 GB and the system
+# stopped the ECO's run.
 signoff: gds views clock-report eco-gds eco-views $(SIGNOFF_BASE_CHECKS) $(SIGNOFF_ECO_CHECKS)
 	@mkdir -p build/signoff
 	@status=0; \
-	$(SIGNOFF_RUN) signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) > build/signoff/$(DESIGN).out 2>&1 & base=$$!; \
-	$(SIGNOFF_RUN) signoff/$(DESIGN)_eco.toml $(SIGNOFF_FLAGS) > build/signoff/$(DESIGN)_eco.out 2>&1 & eco=$$!; \
-	wait $$base || status=1; \
-	wait $$eco || status=1; \
+	$(SIGNOFF_RUN) signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) > build/signoff/$(DESIGN).out 2>&1 || status=1; \
+	$(SIGNOFF_RUN) signoff/$(DESIGN)_eco.toml $(SIGNOFF_FLAGS) > build/signoff/$(DESIGN)_eco.out 2>&1 || status=1; \
 	cat build/signoff/$(DESIGN).out build/signoff/$(DESIGN)_eco.out; \
 	exit $$status
 
