@@ -3,9 +3,9 @@
    design_review.rst : review findings and the tests that cover them
    ===========================================================================
 
-========================
+=========================
 Lingcod-AGG design review
-========================
+=========================
 
 The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. Each finding below was
@@ -262,4 +262,4 @@ on the first gated design and led to the fixes given.
      - medium
      - The bypass is a kit mux cell in the synchronizer wrapper, so the pin
        stays behind its select.
-     - sign-off crossings and slack checks (run signoff-06)
+     - sign-off crossings and slack checks (run release-1.1)

@@ -106,11 +106,13 @@ and cross the SRAMs' Metal4 supply stripes.
 
 The static drop budget is 3% of the supply (36 mV at 1.2 V) from the chip's
 supply to any cell, and the drops of the two levels of the hierarchy add.
-The block's own drop, from its TopMetal1 pins, is 0.087% (1.05 mV) for the
-base and 0.096% (1.15 mV) for the ECO at the workload's power (62.6 and
-63.4 mW, typical corner). These figures assume every strap fed along its
-whole length. The block therefore takes 0.1% of the budget, and the chip's
-grid may drop up to 2.9% (34.8 mV) down to the block's TopMetal1 pins.
+The block's own drop, from its TopMetal1 pins, is 0.085% (1.02 mV) for
+the base and 0.094% (1.13 mV) for the ECO at the workload's power
+(31.0 and 31.7 mW, typical corner, run release-1.1). These figures
+assume every strap fed along its whole length. The block therefore takes
+about 0.1% of the budget, and the chip's grid may drop up to 2.9% (34.8 mV)
+down to the block's TopMetal1 pins. Release 1.0 drew 62.6 and 63.4 mW, and
+the supply's average current fell by half with the clock gating of 1.1.
 
 4 Clocks
 ========
@@ -125,17 +127,21 @@ layout (``make clock-report``).
 Clock        Corner   Registers, mean (ns)   Registers, skew (ns)   Port registers, worst
                                                                     offset from mean (ns)
 ============ ======== ====================== ====================== =====================
-clk          slow     2.092                  0.230                  -0.117 (303 registers)
-clk          fast     0.918                  0.113                  -0.057
-ring_clk     slow     2.196                  0.058                  +0.026 (25 registers)
-ring_clk     fast     0.936                  0.024                  +0.009
+clk          slow     2.257                  0.325                  +0.147 (304 registers)
+clk          fast     0.975                  0.142                  +0.060
+ring_clk     slow     2.344                  0.089                  -0.022 (25 registers)
+ring_clk     fast     0.995                  0.041                  -0.009
 ============ ======== ====================== ====================== =====================
 
-The SRAMs' clock pins are reached 1.0 ns ahead of the registers at the slow
-corner (0.42 ns at the fast one), which gives their read paths an early
-clock. The ECO keeps the clock tree, and the updated capacitance raises the
-registers' latency at the slow corner to 2.30 ns, with port registers within
-0.082 ns of the mean (the sign-off's figures of run signoff-05).
+The SRAMs' clock pins are reached 0.98 ns ahead of the registers at the
+slow corner (0.40 ns at the fast one), which gives their read paths an
+early clock. Release 1.1 gates about 94% of the registers behind 399 clock
+gates and builds the leaves from smaller buffers, which added 0.17 ns of
+insertion delay at the slow corner and 0.10 ns of skew against release 1.0
+(2.092 and 0.230 ns). The ECO keeps the clock tree, and the updated
+capacitance raises the registers' latency at the slow corner to 2.47 ns,
+with port registers within 0.169 ns of the mean (the sign-off's figures
+of run release-1.1).
 
 The timing models refer every arc to the clock pin. Chip assembly must time
 them with propagated clocks, apply its own clock uncertainty (the models

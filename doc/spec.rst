@@ -421,7 +421,7 @@ the reset pin stays behind its select (R26).
 
 The table below gives the gates by unit in release 1.0 and 1.1 and the
 flops behind them in 1.1, from the synthesized netlist and the power report
-of run signoff-06.
+of run release-1.1.
 
 ====================== ========== ========== =============
 Unit                   Gates, 1.0 Gates, 1.1 Flops, 1.1
@@ -550,7 +550,7 @@ and are not resolved.
   two fragments together hold at most 512 payload words.
 * In release 1.1 the mutant check draws new mutants, because the RTL
   changed, and the testbench was not changed with it. Three survive (run
-  signoff-06), mutants 90, 28 and 103. Mutant 90, which also survived in
+  release-1.1), mutants 90, 28 and 103. Mutant 90, which also survived in
   release 1.0, is equivalent to the design, but the proof of the mutant
   check does not finish on it. It holds the distributor's cut-page
   compare (``walk_index == cut_data[8:4]``) at 1 where it enables the write

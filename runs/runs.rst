@@ -9,8 +9,8 @@ Lingcod-AGG runs
 
 Each run that decided something has a record in this folder. Its pictures
 are drawn by ``make picture`` (place-01 to route-02 by earlier versions of
-the picture scripts, eco-02 by ``make eco-picture``; signoff-05 and
-release-1.0 show the base), and ``signoff.csv`` is
+the picture scripts, eco-02 by ``make eco-picture``; signoff-05,
+release-1.0 and release-1.1 show the base), and ``signoff.csv`` is
 written by the sign-off command's ``--record``. The table lists them in
 order. Times are slack at the slow corner (1.08 V, 125 C) with 5% OCV and the
 specification's uncertainty, at the updated kit's corners for the ECO. Hold
@@ -49,4 +49,10 @@ power-01    da98ec4  power report +0.577   0.000     +0.071    0 short   0     1
                                                                                              unit, register and tree
 gating-01   49aa2e1  bench        n/a      n/a       n/a       n/a       n/a   n/a          14 of 14 gate assertions
                                                                                              fail on narrowed enables
+power-02    7713e86  power report +0.603   0.000     +0.072    0 short   0     1.369 cells  30.96 mW against 62.57;
+                                                                                             gating and leaner tree
+release-1.1 7713e86  sign-off     +0.603   0.000     +0.072    0 short   0     1.369 cells  PASS: base, make signoff
+                                                                                             with the extra DRC rules
+release-1.1 7713e86  ECO sign-off +0.338   0.000     +0.097    n/a       0     1.372 cells  29 passed, drc running;
+                                                                                             369 instances changed
 =========== ======== ============ ======== ========= ========= ========= ===== ============ ===========================

@@ -4,35 +4,35 @@ lingcod_agg,bench_rx_beats_per_cycle,1
 lingcod_agg,bench_tx_beats_per_cycle,1
 lingcod_agg,bench_workload_end_ns,169460
 lingcod_agg,bench_workload_start_ns,19466
-lingcod_agg,cell_area_um2,1.37424e+06
+lingcod_agg,cell_area_um2,1.3691e+06
 lingcod_agg,core_area_um2,4.40387e+06
 lingcod_agg,die_area_um2,4.48953e+06
-lingcod_agg,excepted_endpoints,7908
+lingcod_agg,excepted_endpoints,8130
 lingcod_agg,exceptions,17
-lingcod_agg,hold_slack_ns,0.071114
+lingcod_agg,hold_slack_ns,0.071887
 lingcod_agg,max_delays_ns,98.333
 lingcod_agg,period_ns,8.333
-lingcod_agg,power_mw,62.5652
-lingcod_agg,setup_slack_ns,0.577107
-lingcod_agg,synth_cells,55902
-lingcod_agg,timed_endpoints,54916
-lingcod_agg,wire_length_um,5.11733e+06
+lingcod_agg,power_mw,30.9571
+lingcod_agg,setup_slack_ns,0.603237
+lingcod_agg,synth_cells,55764
+lingcod_agg,timed_endpoints,55428
+lingcod_agg,wire_length_um,5.38335e+06
 lingcod_agg_eco,bench_cycles,24870
 lingcod_agg_eco,bench_rx_beats_per_cycle,1
 lingcod_agg_eco,bench_tx_beats_per_cycle,1
 lingcod_agg_eco,bench_workload_end_ns,169460
 lingcod_agg_eco,bench_workload_start_ns,19466
-lingcod_agg_eco,cell_area_um2,1.37475e+06
-lingcod_agg_eco,changed_instance_fraction,0.00118732
+lingcod_agg_eco,cell_area_um2,1.3722e+06
+lingcod_agg_eco,changed_instance_fraction,0.00495295
 lingcod_agg_eco,core_area_um2,4.40387e+06
 lingcod_agg_eco,die_area_um2,4.48953e+06
-lingcod_agg_eco,excepted_endpoints,7908
+lingcod_agg_eco,excepted_endpoints,8130
 lingcod_agg_eco,exceptions,17
-lingcod_agg_eco,hold_slack_ns,0.075471
+lingcod_agg_eco,hold_slack_ns,0.097096
 lingcod_agg_eco,max_delays_ns,98.333
 lingcod_agg_eco,period_ns,8.333
-lingcod_agg_eco,power_mw,63.4309
-lingcod_agg_eco,setup_slack_ns,0.387312
-lingcod_agg_eco,synth_cells,55902
-lingcod_agg_eco,timed_endpoints,54916
-lingcod_agg_eco,wire_length_um,5.11876e+06
+lingcod_agg_eco,power_mw,31.6751
+lingcod_agg_eco,setup_slack_ns,0.338394
+lingcod_agg_eco,synth_cells,55764
+lingcod_agg_eco,timed_endpoints,55428
+lingcod_agg_eco,wire_length_um,5.38837e+06

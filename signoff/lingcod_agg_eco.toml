@@ -50,7 +50,7 @@ reason = "the ECO repairs timing and loads on the base's routed layout, by sizin
 
 # Standard-cell instances changed, as a share of the base's 74,501
 # standard-cell instances: the placed cells of release 1.1's base without
-# fillers and macros (sign-off figure placed_cells of run signoff-06)
+# fillers and macros (sign-off figure placed_cells of run release-1.1)
 [[goal]]
 figure = "changed_instance_fraction"
 value  = "(cells_added + cells_removed + cells_resized) / 74501.0"
