@@ -61,6 +61,31 @@ eight chains (both levels), the four-state reset simulation, the derived
 views against the kit (wire capacitance x1.12000), macros and grid kept (8
 macros, 69,024 supply shapes), and the hand-off check of both levels.
 
+Verdicts of the release runs
+----------------------------
+
+The release commit f611389 adds to 7713e86 the figures that ``--record``
+wrote, the records and documents, and a Makefile that runs the two levels'
+sign-offs one after the other. In the same clone, updated to f611389, the
+sign-off command was run with ``--release`` on both configurations, on the
+same build. The first ECO run was again stopped by the system for lack of
+memory, while both release runs and the ECO's extra DRC decks ran at once,
+and was run again alone.
+
+::
+
+   signoff run signoff/lingcod_agg.toml --release:
+   SIGNOFF PASS lingcod_agg: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   signoff run signoff/lingcod_agg_eco.toml --release:
+   SIGNOFF PASS lingcod_agg_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The release runs compared every main figure with the record and left out
+the kit's extra DRC rules, as the sign-off does for a release of over 10,000
+cells (``note: the kit's extra rules were not run: this is a release of over
+10,000 cells``). The base's release run took 39 minutes, the
+ECO's 34, run alone.
+
 Figures
 -------
 
@@ -106,8 +131,12 @@ for a reason:
 What was not run
 ----------------
 
-At the time of this record the ECO's DRC with the kit's extra rules was
-still running. The kit's density rules are not run at either level. The
+The ECO's DRC with the kit's extra rules was not completed. Its first run
+ended with the ECO's sign-off, which the system stopped for lack of memory,
+and its second run, started alone on the ECO's configuration with its own
+output folder, was stopped 45 minutes in to keep the two release runs
+within the machine's memory. At the base the same decks ran clean in 153
+minutes. The kit's density rules are not run at either level. The
 static drop feeds each level over the whole of its TopMetal1 straps, so it
 is an estimate until the chip's grid sets the feed points. The 7-cycle
 transmit read latency is checked by an RTL assertion, not at the ports.

@@ -53,6 +53,8 @@ power-02    7713e86  power report +0.603   0.000     +0.072    0 short   0     1
                                                                                              gating and leaner tree
 release-1.1 7713e86  sign-off     +0.603   0.000     +0.072    0 short   0     1.369 cells  PASS: base, make signoff
                                                                                              with the extra DRC rules
-release-1.1 7713e86  ECO sign-off +0.338   0.000     +0.097    n/a       0     1.372 cells  29 passed, drc running;
-                                                                                             369 instances changed
+release-1.1 7713e86  ECO sign-off +0.338   0.000     +0.097    n/a       0     1.372 cells  29 passed, extra DRC not
+                                                                                             run; 369 instances changed
+release-1.1 f611389  --release    +0.603   0.000     +0.072    0 short   0     1.369 cells  PASS: base, 30 passed
+release-1.1 f611389  --release    +0.338   0.000     +0.097    n/a       0     1.372 cells  PASS: ECO, 31 passed
 =========== ======== ============ ======== ========= ========= ========= ===== ============ ===========================
