@@ -114,7 +114,13 @@ $(STAMPS)/scan_stitch.md5: $(BUILD)/4_global_place.odb flow/scan_stitch.tcl $(FL
 $(BUILD)/5_scan_stitch.odb: $(STAMPS)/scan_stitch.md5
 	$(call layout_stage,flow/scan_stitch.tcl)
 
-$(STAMPS)/detail_place.md5: $(BUILD)/5_scan_stitch.odb flow/detail_place.tcl $(FLOW_COMMON) $(SETTINGS)/placement.tcl $(FUNC_SDC) FORCE
+# Spare clusters go in after global placement, before repair and legal places
+$(STAMPS)/spare_cells.md5: $(BUILD)/5_scan_stitch.odb flow/spare_cells.tcl $(FLOW_COMMON) $(SETTINGS)/spares.tcl $(SETTINGS)/placement.tcl FORCE
+	$(stamp)
+$(BUILD)/5_spare_cells.odb: $(STAMPS)/spare_cells.md5
+	$(call layout_stage,flow/spare_cells.tcl)
+
+$(STAMPS)/detail_place.md5: $(BUILD)/5_spare_cells.odb flow/detail_place.tcl $(FLOW_COMMON) $(SETTINGS)/placement.tcl $(FUNC_SDC) FORCE
 	$(stamp)
 $(BUILD)/6_detail_place.odb: $(STAMPS)/detail_place.md5
 	$(call layout_stage,flow/detail_place.tcl)
@@ -276,6 +282,45 @@ check-cells-fails:
 	@echo "check-cells-fails: the check rejects $(BAD_CELLS), as it must"
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Spare types, ties, hold, use, reach from the logic and keep-outs in a
+# level's database. Arguments: the level's build folder, which takes the
+# report, the database and the spares that the level has wired in.
+SPARES_CHECK := flow/check_spares.tcl $(SETTINGS)/spares.tcl $(FLOW_COMMON)
+
+check_spares = FLOW_BUILD=$(1) CHECK_SPARES_DB=$(2) CHECK_SPARES_USED='$(3)' $(PNR_RUN) flow/check_spares.tcl
+
+.PHONY: check-spares check-spares-fails
+
+check-spares: $(BUILD)/11_final.odb $(SPARES_CHECK)
+	@mkdir -p $(LOGS)
+	$(call check_spares,$(BUILD),$<,) 2>&1 | tee $(LOGS)/check_spares.log
+
+# The same check on a copy with the cluster nearest the core's middle
+# removed and one spare's output on a logic net
+SPARES_BAD_DB    := $(BUILD)/spares_bad.odb
+SPARES_BAD_SPARE := spare_regs_inv_2
+
+check-spares-fails: $(BUILD)/11_final.odb $(SPARES_CHECK) tests/cases/damage_spares.tcl
+	@mkdir -p $(LOGS)
+	SPARES_DB=$< SPARES_BAD_DB=$(SPARES_BAD_DB) SPARES_BAD_SPARE=$(SPARES_BAD_SPARE) \
+	    $(PNR_RUN) tests/cases/damage_spares.tcl 2>&1 | grep '^damage_spares'
+	@if $(call check_spares,$(BUILD),$(SPARES_BAD_DB),) > $(LOGS)/check_spares_bad.log 2>&1; then \
+	    echo "check-spares-fails: the check passed $(SPARES_BAD_DB)"; exit 1; \
+	fi
+	@grep -E '^(pass|FAIL) ' $(LOGS)/check_spares_bad.log
+	@grep -q '^FAIL  reach ' $(LOGS)/check_spares_bad.log || \
+	    { echo "check-spares-fails: the removed cluster was not seen"; exit 1; }
+	@grep '^FAIL  unused ' $(LOGS)/check_spares_bad.log | grep -qF '$(SPARES_BAD_SPARE) ' || \
+	    { echo "check-spares-fails: the wired spare was not seen"; exit 1; }
+	@if grep '^FAIL ' $(LOGS)/check_spares_bad.log | grep -v -e '^FAIL  reach ' -e '^FAIL  unused '; then \
+	    echo "check-spares-fails: the check failed for other reasons too"; exit 1; \
+	fi
+	@echo "check-spares-fails: the check rejects a removed cluster and a wired spare, as it must"
+
+# ----------------------------------------------------------------------------
 # Power report
 # ----------------------------------------------------------------------------
 
@@ -432,25 +477,6 @@ picture: $(FINAL)/$(DESIGN).png
 clock-report: $(CLOCK_REPORTS)
 
 views: $(VIEW_FILES)
-
-# The whole flow from synthesis to GDS and the views, the ECO on the base's
-# final layout, the project's own checks, then sign-off of both levels. The
-# ECO is judged even when the base fails, and either failure fails the run.
-SIGNOFF_BASE_CHECKS := check-cells check-cells-fails check-floorplan scan-sim scan-sim-fails xsim xsim-fails \
-                       check-handoff check-handoff-fails
-SIGNOFF_ECO_CHECKS  := eco-timing eco-check-cells check-kept check-kept-fails check-views check-views-fails eco-scan-sim \
-                       eco-check-handoff eco-check-handoff-fails
-
-# The two sign-off runs go one after the other. With the kit's extra DRC
-# rules, the two side by side ran out of the machine's 47 GB and the system
-# stopped the ECO's run.
-signoff: gds views clock-report eco-gds eco-views $(SIGNOFF_BASE_CHECKS) $(SIGNOFF_ECO_CHECKS)
-	@mkdir -p build/signoff
-	@status=0; \
-	$(SIGNOFF_RUN) signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) > build/signoff/$(DESIGN).out 2>&1 || status=1; \
-	$(SIGNOFF_RUN) signoff/$(DESIGN)_eco.toml $(SIGNOFF_FLAGS) > build/signoff/$(DESIGN)_eco.out 2>&1 || status=1; \
-	cat build/signoff/$(DESIGN).out build/signoff/$(DESIGN)_eco.out; \
-	exit $$status
 
 clean:
 	rm -rf $(BUILD)
@@ -796,6 +822,13 @@ eco-check-cells: $(ECO_FINAL)/$(DESIGN).v
 	@mkdir -p $(ECO_LOGS)
 	FLOW_BUILD=$(ECO_BUILD) CHECK_NETLIST=$< CHECK_TOP=$(DESIGN) $(PNR_RUN) flow/check_cells.tcl 2>&1 | tee $(ECO_LOGS)/check_cells.log
 
+# The base's spares, all unused, in the ECO's final database
+.PHONY: eco-check-spares
+
+eco-check-spares: $(ECO_BUILD)/3_eco_final.odb $(SPARES_CHECK)
+	@mkdir -p $(ECO_LOGS)
+	$(call check_spares,$(ECO_BUILD),$<,) 2>&1 | tee $(ECO_LOGS)/check_spares.log
+
 # Scan flush through every chain of the ECO's netlist, whose chains are the
 # base's
 eco-scan-sim: $(ECO_FINAL)/$(DESIGN).v
@@ -825,5 +858,72 @@ $(ECO_REPORTS)/timing_start_%.rpt: $(BUILD)/11_final.odb eco/eco_timing.tcl $(EC
 $(ECO_REPORTS)/timing_final_%.rpt: $(ECO_BUILD)/3_eco_final.odb eco/eco_timing.tcl $(ECO_COMMON) $(SHIFT_SDC)
 	$(call eco_timing,$(ECO_BUILD)/3_eco_final.odb,final,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)))
 
+# The register read data and error paths keep this much setup slack at the
+# updated slow corner, for a metal-only revision's spare gates
+REGISTER_READ_MARGIN ?= 0.6
+
 .PHONY: eco-timing
 eco-timing: $(ECO_TIMING_RUNS)
+	@line=$$(grep register_read_setup_ns $(ECO_REPORTS)/timing_final_func_slow.rpt); \
+	echo "$$line"; \
+	echo "$$line" | awk '{ exit !($$5 != "" && $$5 >= $(REGISTER_READ_MARGIN)) }' || \
+	    { echo "eco-timing: FAIL, register read paths under $(REGISTER_READ_MARGIN) ns"; exit 1; }
+	@echo "eco-timing: register read paths at $(REGISTER_READ_MARGIN) ns or more"
+
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# The project's own checks of each level
+SIGNOFF_BASE_CHECKS := check-cells check-cells-fails check-floorplan scan-sim scan-sim-fails xsim xsim-fails \
+                       check-spares check-spares-fails check-handoff check-handoff-fails
+SIGNOFF_ECO_CHECKS  := eco-timing eco-check-cells eco-check-spares check-kept check-kept-fails check-views check-views-fails \
+                       eco-scan-sim eco-check-handoff eco-check-handoff-fails
+
+# Each level is signed off alone, base first. With the kit's extra DRC
+# rules a level takes about two and a half hours, and two levels side by
+# side ran out of the machine's 47 GB. A level's pass file is written only
+# when its checks pass and the sign-off says SIGNOFF PASS, so that make
+# signoff after a stop resumes at the first level that has not passed.
+# Every level is judged even when an earlier one fails.
+SIGNOFF_DIR     := build/signoff
+SIGNOFF_SOURCES := signoff/$(DESIGN)_common.toml design.json $(RTL_FILES) $(wildcard tb/*.sv) $(FUNC_SDC) $(SHIFT_SDC)
+SIGNOFF_LEVELS  := signoff-base signoff-eco
+
+# Arguments: the level's configuration name and its checks
+define signoff_level
+	@mkdir -p $(SIGNOFF_DIR)
+	@rm -f $@
+	$(MAKE) --no-print-directory $(2)
+	@status=0; \
+	flow/measure.sh $(SIGNOFF_DIR)/$(1).measure $(SIGNOFF_RUN) signoff/$(1).toml $(SIGNOFF_FLAGS) > $(SIGNOFF_DIR)/$(1).out 2>&1 || status=1; \
+	tail -n 1 $(SIGNOFF_DIR)/$(1).out; \
+	cat $(SIGNOFF_DIR)/$(1).measure; \
+	if [ $$status -ne 0 ] || ! tail -n 1 $(SIGNOFF_DIR)/$(1).out | grep -q '^SIGNOFF PASS'; then \
+	    echo "$(1): not signed off, see $(SIGNOFF_DIR)/$(1).out"; exit 1; \
+	fi
+	@tail -n 1 $(SIGNOFF_DIR)/$(1).out > $@
+endef
+
+$(SIGNOFF_DIR)/$(DESIGN).pass: $(FINAL)/$(DESIGN).gds $(VIEW_FILES) $(CLOCK_REPORTS) $(SIGNOFF_SOURCES) \
+                               signoff/$(DESIGN).toml signoff/$(DESIGN).limits.toml
+	$(call signoff_level,$(DESIGN),$(SIGNOFF_BASE_CHECKS))
+
+$(SIGNOFF_DIR)/$(DESIGN)_eco.pass: $(ECO_FINAL)/$(DESIGN).gds $(ECO_VIEW_FILES) $(SIGNOFF_SOURCES) \
+                                   signoff/$(DESIGN)_eco.toml signoff/$(DESIGN)_eco.limits.toml
+	$(call signoff_level,$(DESIGN)_eco,$(SIGNOFF_ECO_CHECKS))
+
+.PHONY: signoff-base signoff-eco
+
+signoff-base: $(SIGNOFF_DIR)/$(DESIGN).pass
+
+signoff-eco: $(SIGNOFF_DIR)/$(DESIGN)_eco.pass
+
+signoff:
+	@status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	    $(MAKE) --no-print-directory $$level || status=1; \
+	done; \
+	for file in $(SIGNOFF_DIR)/*.out; do echo "$$file: $$(tail -n 1 $$file)"; done; \
+	exit $$status

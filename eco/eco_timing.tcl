@@ -32,6 +32,20 @@ read_spef $corner_file
 set summary [open $eco_reports/timing_${label}_${mode}_$corner.rpt w]
 puts $summary [format "%-6s %-5s %-5s setup_wns_ns %8.3f setup_tns_ns %9.3f hold_wns_ns %8.3f hold_tns_ns %9.3f" \
     $label $mode $corner [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
+
+# Register read data and error flops, whose next state a metal-only
+# revision patches
+set register_slack 1e30
+set register_pin ""
+foreach cell [get_cells {u_regs.reg_rdata* u_regs.reg_error*}] {
+    set pin [get_pins -of_objects $cell -filter "lib_pin_name == D"]
+    set slack [get_property $pin slack_max]
+    if {$slack < $register_slack} {
+        set register_slack $slack
+        set register_pin [get_full_name $pin]
+    }
+}
+puts $summary [format "%-6s %-5s %-5s register_read_setup_ns %8.3f %s" $label $mode $corner $register_slack $register_pin]
 puts $summary ""
 puts $summary [report_checks -path_delay max -format full_clock_expanded]
 puts $summary [report_checks -path_delay min -format full_clock_expanded]

@@ -71,27 +71,37 @@ set root_y      [expr {[um [$core yMax]] - $root_depth}]
 # Clock gates
 # ----------------------------------------------------------------------------
 
+# Clock gates with their gated net and the cells that it clocks
+proc gated_clocks {} {
+    set gates {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] ne $::clock_gate_master} {
+            continue
+        }
+        set gated [[$inst findITerm GCLK] getNet]
+        if {$gated eq "NULL"} {
+            continue
+        }
+        set loads {}
+        foreach iterm [$gated getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [$iterm getInst]
+            }
+        }
+        lappend gates [list $inst $gated $loads]
+    }
+    return $gates
+}
+
 # Each clock gate moves to the middle of the registers that it clocks, so
 # that its own tree starts beside them and it joins the tap of their slice.
 # The placer leaves gates where their enable logic pulls them, often
 # hundreds of microns away.
 set moved 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $clock_gate_master} {
-        continue
-    }
-    set gated [[$inst findITerm GCLK] getNet]
-    if {$gated eq "NULL"} {
-        continue
-    }
+foreach gate [gated_clocks] {
+    lassign $gate inst gated registers
     set x 0
     set y 0
-    set registers {}
-    foreach iterm [$gated getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend registers [$iterm getInst]
-        }
-    }
     foreach register $registers {
         set box [$register getBBox]
         incr x [expr {([$box xMin] + [$box xMax]) / 2 / [llength $registers]}]
@@ -268,21 +278,9 @@ detailed_placement
 # no tree.
 set gated_nets {}
 set direct_gates 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $clock_gate_master} {
-        continue
-    }
-    set gated [[$inst findITerm GCLK] getNet]
-    if {$gated eq "NULL"} {
-        continue
-    }
-    set sinks 0
-    foreach iterm [$gated getITerms] {
-        if {[$iterm isInputSignal]} {
-            incr sinks
-        }
-    }
-    if {$sinks <= $gate_direct_sinks} {
+foreach gate [gated_clocks] {
+    lassign $gate inst gated loads
+    if {[llength $loads] <= $gate_direct_sinks} {
         incr direct_gates
     } else {
         lappend gated_nets [$gated getName]
