@@ -174,7 +174,8 @@ foreach tie $ties {
             set net [$iterm getNet]
         }
     }
-    if {$net eq "NULL" || [$net getName] ne [$tie getName]} {
+    # Tie cell spare_cNNN_tieK drives net spare_cNNN_lowK
+    if {$net eq "NULL" || [$net getName] ne [regsub {_tie([0-9]+)$} [$tie getName] {_low\1}]} {
         lappend tie_faults "[$tie getName] drives [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
         continue
     }

@@ -123,7 +123,7 @@ proc make_group {prefix x y masters} {
     for {set first 0} {$first < [llength $inputs]} {incr first $::spare_tie_fanout} {
         set number [expr {$first / $::spare_tie_fanout + 1}]
         set tie [odb::dbInst_create $::block $tie_master ${prefix}_tie$number]
-        set net [odb::dbNet_create $::block ${prefix}_tie$number]
+        set net [odb::dbNet_create $::block ${prefix}_low$number]
         foreach iterm [$tie getITerms] {
             if {[$iterm isOutputSignal]} {
                 $iterm connect $net

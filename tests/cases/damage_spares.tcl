@@ -33,7 +33,7 @@ foreach inst [$block getInsts] {
 # the removal, so the mark is cleared first.
 set tie_nets {}
 foreach net [$block getNets] {
-    if {[string match ${nearest}_tie* [$net getName]]} {
+    if {[string match ${nearest}_low* [$net getName]]} {
         $net setDoNotTouch 0
         lappend tie_nets $net
     }
