@@ -462,7 +462,8 @@ with the register's value. A write takes the data bytes, which it passes on
 unchanged. The status is:
 
 * 0x01 (error) for an address that no register holds, or while the core is
-  in reset. A write then changes nothing.
+  in reset. In revision B also for a write to ID or STATUS (section 7.1). A
+  write then changes nothing.
 * 0x02 (busy) when the previous access has not finished. This cannot happen
   with frames sent as above.
 * 0x00 (done) otherwise.
@@ -488,7 +489,8 @@ reset.
 =============== ============ ===== ============ =================================
 Address         Name         Type  Reset        Fields
 =============== ============ ===== ============ =================================
-0x0000          ID           RO    0x4C470100   block identifier
+0x0000          ID           RO    0x4C4701RR   block identifier, [7:0] metal
+                                                revision RR
 0x0001          NODE_ID      RW    0x0          [3:0] this node's ID
 0x0002          AGG_LIMITS   RW    0x001F0800   [11:0] byte limit, [20:16]
                                                 frame limit
@@ -509,8 +511,9 @@ Address         Name         Type  Reset        Fields
 =============== ============ ===== ============ =================================
 
 Entries exist for i = 0 to NODES - 1. Writes to ID, STATUS and the reserved
-words complete with the done status and change nothing (a write to an
-entry's reserved word still restarts that node's sequence). AGG_LIMITS reads
+words change nothing (a write to an entry's reserved word still restarts
+that node's sequence). They complete with the done status, except writes to
+ID and STATUS in revision B (section 7.1). AGG_LIMITS reads
 back as written, and the clamping below applies to its use. A byte limit below
 68 acts as 68 and
 one above 2,048 as 2,048. A frame limit of 0 acts as 1, and one above 31 as
@@ -541,3 +544,25 @@ k     Name              Counts
                         aggregate ends
 11    RX_AGGREGATES     aggregates released
 ===== ================= ==============================================
+
+7.1 Revisions
+-------------
+
+A metal revision changes only the wiring of spare cells, and bits [7:0] of
+ID give it. Revision A is the base design and its kit-update ECO. Revision B
+is a metal change of the kit-update ECO, and differs from revision A only as
+the table below gives. Every other access, and every port, behaves as in
+revision A.
+
+========================= ==================== ====================
+Access                    Revision A           Revision B
+========================= ==================== ====================
+Read of ID                0x4C470100, done     0x4C470101, done
+Write to ID               done, no change      error, no change
+Write to STATUS           done, no change      error, no change
+Read of STATUS            as in section 7      as in section 7
+========================= ==================== ====================
+
+While the core is in reset every access, these included, ends with the error
+status in both revisions. The first access after the core reset ends is
+answered as in the table.

@@ -521,8 +521,10 @@ capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one. With
 the fillers removed and global routing in incremental mode, it repairs slew
 and load with the base's margins of 20%, then setup with 0.3 ns in hand and
 hold with 0.05 ns, using buffers of drive 2 and up and resizing. The setup
-margin is larger than the base's because the update takes about 0.4 ns from
-the register read paths, whose weak gates drive long wires. Kept cells are locked while the placer legalizes the new and
+margin is larger than the base's because the update takes about 0.6 ns from
+the receive lanes' bitmap paths, whose weak gates drive long wires (flow
+slack 0.804 ns on the base, 0.206 ns at the updated slow corner before
+repair). Kept cells are locked while the placer legalizes the new and
 resized ones. Every net on a pin of a changed or moved cell loses its wires
 and is routed again, the rest keep theirs. Fillers, the final DEF, netlist
 and GDS follow.
@@ -531,10 +533,92 @@ The sign-off of the ECO holds the base's ports, pins and their order, the
 outline, the logic and the clock tree frozen, and a check of the project's
 own compares the macros' places and orientations and every supply wire
 with the base's. The changed share of standard-cell instances counts added,
-removed and resized instances against the base's 71,590 standard-cell
-instances (the final netlist without fillers and macros).
+removed and resized instances against the base's 77,816 standard-cell
+instances (its placed cells with the spare and tie cells, without fillers and
+macros). The ECO leaves every spare unused (``make eco-check-spares``), and
+the register read data and error flops keep at least 0.6 ns of setup slack at
+the updated slow corner (``make eco-timing``), so that a metal revision can
+put a spare gate in their paths (section 12).
 
-11 Known weaknesses
+11 Spare cells
+==============
+
+The base carries spare cells, so that a late fix can be made in metal
+alone, without new base-layer masks. They are inserted after global
+placement (``flow/spare_cells.tcl``), before repair and legal placement, in
+clusters that each hold one cell of every type in the table below. Every
+type is kept by the kit update, so the kit-update ECO's database can use any
+of them. The counts are those of the base's final layout (run spares-01).
+
+==================== ============================= =======
+Type                 Use in a patch                Count
+==================== ============================= =======
+``sg13g2_inv_2``     inversion, small drive        161
+``sg13g2_inv_4``     inversion, long wire          161
+``sg13g2_buf_2``     repeater, delay               161
+``sg13g2_buf_4``     repeater, long wire           161
+``sg13g2_nand2_1``   two-input terms               161
+``sg13g2_nor2_1``    two-input terms               162
+``sg13g2_and2_1``    qualify a select              162
+``sg13g2_or2_1``     add a term to a next state    163
+``sg13g2_xor2_1``    compare, toggle               161
+``sg13g2_xnor2_1``   compare                       161
+``sg13g2_a21oi_1``   and-or in one stage           161
+``sg13g2_o21ai_1``   or-and in one stage           161
+``sg13g2_mux2_1``    select between two values     161
+``sg13g2_nand3_1``   three-input decode            161
+``sg13g2_nor3_1``    three-input decode            161
+Spare cells                                        2,419
+``sg13g2_tielo``     holds the spares' inputs low  645
+==================== ============================= =======
+
+The rule is as follows.
+
+* The clusters stand on a hexagonal grid over the core whose covering
+  radius, the reach, is 100 um: points 173.2 um apart along a row, rows
+  150 um apart, alternate rows offset by half a pitch. A grid point that
+  falls on a keep-out moves to the nearest free row position within 50 um,
+  and one with none is dropped, which happens only over the macros. Where a
+  point of the rows, sampled every 15 um, is still more than 100 um from a
+  cluster, another cluster goes in beside it. The grid so covers the centre
+  channel, both macro gaps and the strip's ends, and gave 160 clusters.
+* Clusters lie in the rows, so outside every macro's 20 um halo, and at
+  least 35 um from the core's edges, where the pins and their buffers need
+  the tracks (25 um of pin access, 10 um for the moves of legal placement).
+  A cluster at the west end joins the ``ring_clk`` placement region.
+* A further group of every type, with two more ``sg13g2_or2_1``, one more
+  ``sg13g2_and2_1`` and one more ``sg13g2_nor2_1``, stands at the middle of
+  the ``u_regs.reg_rdata`` and ``u_regs.reg_error`` flops, found by name.
+  Those registers answer the ring, and a late change of a register's read
+  value or status is the likeliest metal fix.
+* Each spare's inputs are tied low, at most eight to an ``sg13g2_tielo``
+  cell (the library's fanout limit), and its output is left open. Spares,
+  their tie cells and tie nets are don't-touch, so no repair sizes, moves
+  or buffers them, and the spares are fixed once legal. They sit on the
+  rails like any cell and are in no scan chain.
+
+The 2,419 spares and 645 tie cells take about 30,100 um2, 2.5% of the
+standard-cell area. The count follows from the grid. It is higher than the
+plan's estimate of about 1,250 cells because the grid reaches the macro gaps
+and the strip's ends at the full reach, and each cluster needs four tie cells
+for its 31 inputs.
+
+The check ``make check-spares`` reads a level's final database and reports
+the spares by type. It fails on a group that lacks a type, a tie cell with
+more than eight loads, a spare that is not don't-touch and fixed, a spare in
+use that the level does not list, a spare or tie within a halo or the edge
+keep-out, and a logic cell more than 105 um from the centre of a full
+cluster. The 5 um above the reach allow for the moves of legal placement. On
+the base the largest distance is 100.2 um, and half the logic cells lie
+within 62.7 um, 90% within 85.5 um and 99% within 94.6 um.
+
+The base has no spare flops. A flop that is placed but unclocked cannot be
+used without joining the clock tree, which changes the tree's balance and
+the hold of its neighbours in a way that a metal change cannot repair, and
+a don't-touch flop stops the tree builder. A fix that needs new state
+therefore needs new base layers.
+
+13 Known weaknesses
 ===================
 
 The points below were found by the models, the mutant check or reasoning,

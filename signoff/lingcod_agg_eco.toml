@@ -48,12 +48,13 @@ reason = "the ECO repairs timing and loads on the base's routed layout, by sizin
 # Targets of the ECO
 # ----------------------------------------------------------------------------
 
-# Standard-cell instances changed, as a share of the base's 74,501
-# standard-cell instances: the placed cells of release 1.1's base without
-# fillers and macros (sign-off figure placed_cells of run release-1.1)
+# Standard-cell instances changed, as a share of the base's 77,816
+# standard-cell instances: the placed cells of the base with its spare and
+# tie cells, without fillers and macros (sign-off figure placed_cells of
+# run spares-01)
 [[goal]]
 figure = "changed_instance_fraction"
-value  = "(cells_added + cells_removed + cells_resized) / 74501.0"
+value  = "(cells_added + cells_removed + cells_resized) / 77816.0"
 max    = 0.10
 
 # Power at the typical corner of the updated kit in the testbench's
