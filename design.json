@@ -75,11 +75,11 @@
       "+test=reorder,window_resume,every_source +seed=5",
       "+test=restart,two_sources +seed=6",
       "+test=fcs,cut_fragment +seed=7",
-      "+test=ring +seed=8",
+      "+test=ring,read_only +seed=8",
       "+test=resets,reset_cut +seed=9",
       "+test=backpressure,bank_full,lane_full +seed=10",
       "+test=loopback +seed=11",
-      "+test=protocol +seed=12"
+      "+test=protocol,lone_page +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -57,4 +57,8 @@ release-1.1 7713e86  ECO sign-off +0.338   0.000     +0.097    n/a       0     1
                                                                                              run; 369 instances changed
 release-1.1 f611389  --release    +0.603   0.000     +0.072    0 short   0     1.369 cells  PASS: base, 30 passed
 release-1.1 f611389  --release    +0.338   0.000     +0.097    n/a       0     1.372 cells  PASS: ECO, 31 passed
+spares-01   bddcc2e  sign-off     +0.594   0.000     +0.085    0 short   0     1.402 cells  PARTIAL: base with 2,419
+                                                                                             spares, no DRC decks
+spares-01   bddcc2e  ECO sign-off +0.275   0.000     +0.077    n/a       0     1.403 cells  PARTIAL: 26 passed; 232
+                                                                                             instances changed
 =========== ======== ============ ======== ========= ========= ========= ===== ============ ===========================

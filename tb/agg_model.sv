@@ -541,6 +541,12 @@ package agg_model;
 
   localparam bit [31:0] STATUS_IDLE = (32'd64 << 16) | (32'd64 << 9) | 32'd256;
 
+  // Metal revision A: ID ends in the revision, and a write to ID or STATUS
+  // completes as done
+  localparam bit [7:0]  METAL_REVISION  = 8'h00;
+  localparam bit [7:0]  ID_WRITE_STATUS = RING_STATUS_OK;
+  localparam bit [31:0] BLOCK_ID        = {24'h4C_4701, METAL_REVISION};
+
   class reg_model;
     bit [31:0] node_id;
     bit [31:0] agg_limits;
@@ -580,6 +586,15 @@ package agg_model;
       return REG_NONE;
     endfunction
 
+    // Ring status of an access
+    function bit [7:0] status(int address, bit write);
+      if (kind(address) == REG_NONE)
+        return RING_STATUS_ERROR;
+      if (write && (address == REG_ID || address == REG_STATUS))
+        return ID_WRITE_STATUS;
+      return RING_STATUS_OK;
+    endfunction
+
     function bit [31:0] writable(int address);
       case (address)
         REG_NODE_ID:      return 32'h0000_000F;
@@ -601,7 +616,7 @@ package agg_model;
     function bit [31:0] value(int address);
       int entry = (address - REG_NODE_BASE) / 4;
       case (address)
-        REG_ID:           return ID_VALUE;
+        REG_ID:           return BLOCK_ID;
         REG_NODE_ID:      return node_id;
         REG_AGG_LIMITS:   return agg_limits;
         REG_HOLD_TIME:    return hold_time;

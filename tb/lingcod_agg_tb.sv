@@ -461,8 +461,8 @@ module lingcod_agg_tb;
       count_base[address - REG_COUNT_BASE] = model_count(address - REG_COUNT_BASE);
   endfunction
 
-  function automatic bit [7:0] expected_status(int address);
-    return (regs.kind(address) == REG_NONE) ? RING_STATUS_ERROR : RING_STATUS_OK;
+  function automatic bit [7:0] expected_status(int address, bit write);
+    return regs.status(address, write);
   endfunction
 
   task automatic reg_write(int address, bit [31:0] data);
@@ -472,7 +472,7 @@ module lingcod_agg_tb;
       fail($sformatf("ring write 0x%04h lost", address));
       return;
     end
-    expect_equal(t.status(), expected_status(address), $sformatf("status of write 0x%04h", address));
+    expect_equal(t.status(), expected_status(address, 1), $sformatf("status of write 0x%04h", address));
     if (t.status() == RING_STATUS_OK)
       model_write(address, data);
   endtask
@@ -485,7 +485,7 @@ module lingcod_agg_tb;
       fail($sformatf("ring read 0x%04h lost", address));
       return;
     end
-    expect_equal(t.status(), expected_status(address), $sformatf("status of read 0x%04h", address));
+    expect_equal(t.status(), expected_status(address, 0), $sformatf("status of read 0x%04h", address));
     value = t.read_data();
   endtask
 
@@ -1606,7 +1606,7 @@ module lingcod_agg_tb;
       // Bytes of frames for other nodes are checked by the ring master
       if (!t.selected())
         continue;
-      expect_equal(t.status(), expected_status(address),
+      expect_equal(t.status(), expected_status(address, !t.is_read()),
                    $sformatf("ring: status of %s 0x%04h", t.is_read() ? "read" : "write", address));
       if (t.status() != RING_STATUS_OK)
         continue;
@@ -1738,7 +1738,7 @@ module lingcod_agg_tb;
     wait_core_out_of_reset();
     reg_expect(REG_NODE_ID, 0);
     reg_expect(REG_NODE_BASE + 1, 0);
-    reg_expect(REG_ID, ID_VALUE);
+    reg_expect(REG_ID, BLOCK_ID);
     final_checks();
   endtask
 
@@ -3188,6 +3188,207 @@ module lingcod_agg_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Writes to ID and STATUS
+  // --------------------------------------------------------------------------
+
+  // Ring cycle of a write frame, counted from the one that takes its first
+  // byte, whose edge sends the write to the core
+  localparam int WRITE_LAUNCH_CYCLE = 9;
+
+  // One write sent while the core is in reset. The reset is released just
+  // after the given core edge, counted from the ring edge that sends the
+  // write, so that each trial sees the same order of events. Trials also
+  // start on every fifth ring cycle (24 core cycles), which keeps the phase
+  // of the two clocks nearly the same should that edge move.
+  task automatic write_over_reset(int address, bit [31:0] data, int delay, output bit [7:0] status);
+    ring_txn t = ring_frame(0, 1, address, data);
+
+    while (!ring.idle())
+      @(negedge ring_clk);
+    do
+      @(negedge ring_clk);
+    while (ring.rcycle % 5 != 0);
+    @(posedge clk);
+    #2;
+    rst_n = 1'b0;
+    ring.queue.push_back(t);
+    while (ring.sending != t)
+      @(negedge ring_clk);
+    while (ring.rcycle < t.start + WRITE_LAUNCH_CYCLE)
+      @(negedge ring_clk);
+    @(posedge ring_clk);
+
+    repeat (delay)
+      @(posedge clk);
+    #2;
+    rst_n = 1'b1;
+    while (!t.done && !t.lost)
+      @(posedge ring_clk);
+    wait_core_out_of_reset();
+    status = t.lost ? RING_STATUS_NONE : t.status();
+    if (t.lost)
+      fail($sformatf("read_only: write 0x%04h over a core reset lost", address));
+    if (status == RING_STATUS_OK)
+      model_write(address, data);
+  endtask
+
+  // A write to REORDER_TIME over a core reset, read back
+  task automatic probe_over_reset(int delay, output bit done);
+    bit [7:0]  status;
+    bit [31:0] value = 32'h0000_0200 + delay;
+
+    write_over_reset(REG_REORDER_TIME, value, delay, status);
+    done = status == RING_STATUS_OK;
+    if (status != RING_STATUS_OK && status != RING_STATUS_ERROR)
+      fail($sformatf("read_only: write of REORDER_TIME over a core reset ended with status 0x%02h", status));
+    reg_expect(REG_REORDER_TIME, done ? value : 32'h0000_0100);
+  endtask
+
+  // Writes to ID and STATUS over a core reset, each read back
+  task automatic read_only_over_reset(int delay, bit [7:0] want, string when);
+    bit [7:0] status;
+
+    write_over_reset(REG_ID, rnd.next(), delay, status);
+    expect_equal(status, want, $sformatf("read_only: status of a write to ID %s", when));
+    reg_expect(REG_ID, BLOCK_ID);
+    write_over_reset(REG_STATUS, rnd.next(), delay, status);
+    expect_equal(status, want, $sformatf("read_only: status of a write to STATUS %s", when));
+    reg_expect(REG_STATUS, STATUS_IDLE);
+  endtask
+
+  task automatic test_read_only();
+    peer_node  p = new(5, 2500, 160, 240);
+    peer_node  peers[$];
+    int        nodes[$] = '{1, 2};
+    ring_txn   frames[$];
+    bit        done;
+    bit        done_before;
+    int        boundary;
+
+    watchdog_cycles = 60000;
+    peers.push_back(p);
+    configure(3, 2048, 31, 4, 16'h0100);
+    program_node(1, node_mac(1), 200, 200);
+    program_node(2, node_mac(2), 120, 300);
+
+    // In traffic, both ways
+    tx_traffic_on = 1;
+    rx_traffic_on = 1;
+    fork
+      transmit_traffic(nodes, 80);
+      receive_traffic(peers);
+      begin
+        for (int i = 0; i < 2; i++) begin
+          wait_cycles(200);
+          reg_write(REG_ID, rnd.next());
+          reg_write(REG_STATUS, rnd.next());
+          reg_expect(REG_ID, BLOCK_ID);
+        end
+        tx_traffic_on = 0;
+        rx_traffic_on = 0;
+      end
+    join
+    wait_quiet();
+    final_checks();
+    foreach (nodes[i])
+      for (int w = 0; w < 4; w++)
+        frames.push_back(ring_frame(0, 0, REG_NODE_BASE + 4 * nodes[i] + w, 0));
+    for (int a = REG_ID; a <= REG_STATUS; a++)
+      frames.push_back(ring_frame(0, 0, a, 0));
+    ring_burst(frames);
+
+    // In the middle of a core reset
+    @(posedge clk);
+    #2;
+    rst_n = 1'b0;
+    wait_ring(2);
+    frames.delete();
+    frames.push_back(ring_frame(0, 1, REG_ID, rnd.next()));
+    frames.push_back(ring_frame(0, 1, REG_STATUS, rnd.next()));
+    foreach (frames[i])
+      ring.queue.push_back(frames[i]);
+    foreach (frames[i]) begin
+      while (!frames[i].done && !frames[i].lost)
+        @(posedge ring_clk);
+      if (frames[i].lost)
+        fail("read_only: write lost during the core reset");
+      else
+        expect_equal(frames[i].status(), RING_STATUS_ERROR, "read_only: status of a write during the core reset");
+    end
+    #2;
+    rst_n = 1'b1;
+    wait_core_out_of_reset();
+    reg_expect(REG_ID, BLOCK_ID);
+    reg_expect(REG_STATUS, STATUS_IDLE);
+
+    // In the first cycle after a core reset. The latest release that still
+    // lets a write to REORDER_TIME complete puts the write in that cycle, and
+    // one cycle later puts it in the last cycle of the reset.
+    boundary = -1;
+    done_before = 0;
+    for (int delay = 1; delay < 16 && boundary < 0; delay++) begin
+      probe_over_reset(delay, done);
+      if (delay == 1 && !done)
+        break;
+      if (done_before && !done)
+        boundary = delay - 1;
+      done_before = done;
+    end
+    if (boundary < 0)
+      fail("read_only: no core reset release put a write in the first cycle after the reset");
+    else begin
+      read_only_over_reset(boundary, ID_WRITE_STATUS, "in the first cycle after a core reset");
+      probe_over_reset(boundary, done);
+      if (!done)
+        fail("read_only: the write to REORDER_TIME no longer lands after the core reset");
+      read_only_over_reset(boundary + 1, RING_STATUS_ERROR, "in the last cycle of a core reset");
+      probe_over_reset(boundary + 1, done);
+      if (done)
+        fail("read_only: the write to REORDER_TIME no longer lands in the core reset");
+      $display("read_only: a release after core edge %0d from the launch puts a write in the first cycle after the reset",
+               boundary);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // A frame buffer page alone in its group
+  // --------------------------------------------------------------------------
+
+  // The free map is gated in groups of 16 pages, and pages are taken lowest
+  // first. Held frames fill pages 0 to 31, so the next frame of two pages
+  // takes 32 and 33, and 33 is its only page after the first in that group.
+  // A dropped frame of two pages and a frame of four follow while the first
+  // still waits for its hold time, and the four pages must not include 33.
+  task automatic test_lone_page();
+    watchdog_cycles = 20000;
+    configure(1, 2048, 31, 64, 16'h0100);
+    program_node(1, node_mac(1), 300, 300);
+    program_node(2, node_mac(2), 300, 300);
+
+    // Pages 0 to 31, held
+    send_frame(frame_to(node_mac(1), 1518, -1));
+    repeat (4)
+      send_frame(frame_to(node_mac(1), 128, 5));
+    wait_ingress();
+
+    // Pages 32 and 33, held
+    send_frame(frame_to(node_mac(2), 128, -1));
+    wait_ingress();
+
+    // Pages 34 and 35, dropped for no match
+    send_frame(frame_to(node_mac(9), 128, -1));
+    wait_ingress();
+
+    // Four pages, two of them freed by the drop
+    send_frame(frame_to(node_mac(2), 256, 5));
+    wait_ingress();
+    expect_count(COUNT_TX_FRAMES, 7, "lone_page");
+    expect_count(COUNT_TX_NO_MATCH, 1, "lone_page");
+    wait_sent(3000, "lone_page");
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Main
   // --------------------------------------------------------------------------
 
@@ -3308,6 +3509,11 @@ module lingcod_agg_tb;
           wait (sweep_done);
           sweep_go = 0;
           wait (!sweep_done);
+        end else if (corner_case(name)) begin
+          corner_go = 1;
+          wait (corner_done);
+          corner_go = 0;
+          wait (!corner_done);
         end else
           fail($sformatf("unknown test %s", name));
     endcase
@@ -3367,6 +3573,29 @@ module lingcod_agg_tb;
     sweep_done = 1;
     wait (!sweep_go);
     sweep_done = 0;
+  end
+
+  // Register and page corners, in a fourth process
+  bit corner_go;
+  bit corner_done;
+
+  function automatic bit corner_case(string name);
+    case (name)
+      "read_only", "lone_page": return 1;
+      default:                  return 0;
+    endcase
+  endfunction
+
+  initial forever begin
+    wait (corner_go);
+    case (current_test)
+      "read_only": test_read_only();
+      "lone_page": test_lone_page();
+      default: ;
+    endcase
+    corner_done = 1;
+    wait (!corner_go);
+    corner_done = 0;
   end
 
 endmodule
