@@ -927,3 +927,9 @@ signoff:
 	done; \
 	for file in $(SIGNOFF_DIR)/*.out; do echo "$$file: $$(tail -n 1 $$file)"; done; \
 	exit $$status
+
+# ============================================================================
+# Revision B
+# ============================================================================
+
+include eco/revb.mk
