@@ -498,7 +498,8 @@ SIGNOFF_ACCEPTED  := ^SIGNOFF (PASS|OPEN|PARTIAL)( |$$)
 
 # Each step is a make target, run in this order
 CI_STEPS := ci-signoff ci-flow equiv ci-early check-floorplan check-floorplan-fails \
-            ci-early-eco eco check-views check-views-fails check-kept check-kept-fails eco-check-cells
+            ci-early-eco eco check-views check-views-fails check-kept check-kept-fails eco-check-cells \
+            ci-revb ci-early-revb
 
 .PHONY: ci ci-signoff ci-early
 

@@ -268,3 +268,21 @@ $(SIGNOFF_DIR)/$(DESIGN)_revb.pass: $(REVB_FINAL)/$(DESIGN).gds $(REVB_VIEW_FILE
 
 .PHONY: signoff-revb
 signoff-revb: $(SIGNOFF_DIR)/$(DESIGN)_revb.pass
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# Revision B's bench on its patched copy, and its constraints on the
+# synthesis of that copy, judged with the updated kit's views
+.PHONY: ci-revb ci-early-revb
+
+ci-revb: $(REVB_BUILD)/design.json
+	@mkdir -p $(CI_DIR)
+	signoff run signoff/$(DESIGN)_revb.toml --only lock,design,bench 2>&1 | tee $(CI_DIR)/signoff_revb.out
+	@tail -n 1 $(CI_DIR)/signoff_revb.out | grep -qE '$(SIGNOFF_ACCEPTED)'
+
+ci-early-revb: $(REVB_BUILD)/design.json $(REVB_SYNTH) $(ECO_VIEWS)
+	@mkdir -p $(CI_DIR)
+	signoff run signoff/$(DESIGN)_revb.toml --early $(REVB_SYNTH) 2>&1 | tee $(CI_DIR)/signoff_early_revb.out
+	@tail -n 1 $(CI_DIR)/signoff_early_revb.out | grep -qE '$(SIGNOFF_ACCEPTED)'
