@@ -27,6 +27,10 @@ for it, so each hazard is covered by existing tests, by assertions in the
 RTL that every bench run checks, or by a sign-off check. R22 and R26 failed
 on the first gated design and led to the fixes given.
 
+Release 1.2 puts spare cells into the base and makes revision B as a metal
+change of the kit-update ECO (specification, sections 11 and 12). That plan
+was reviewed before the work, R27 to R30.
+
 .. list-table:: Review findings
    :header-rows: 1
    :widths: 4 36 7 30 23
@@ -263,3 +267,47 @@ on the first gated design and led to the fixes given.
      - The bypass is a kit mux cell in the synchronizer wrapper, so the pin
        stays behind its select.
      - sign-off crossings and slack checks (run release-1.1)
+   * - R27
+     - Revision B's cones mapped onto spares type for type:
+       ``reg_rdata[0]`` reads 53 sources through ``a221oi``, ``a22oi``,
+       ``nand4`` and ``nor4`` cells that no spare provides, about 100
+       two-input gates over 1.2 mm of strip, longer than the period.
+     - high
+     - The patch is the difference from revision A at the two changed
+       registers, an OR into each next state, built from existing decode
+       nets found by their truth tables: four spares, each the nearest
+       usable one of its type. The sign-off's equivalence check proves the
+       patched layout against the synthesis of the patched RTL.
+     - run revb-01 (equiv, rtl, frozen); ``make revb-check-spares``
+   * - R28
+     - At the ECO's worst slack of +0.338 ns (updated slow corner), an
+       ``or2`` spare 100 um off the register read path costs 0.41 to
+       0.54 ns, and a metal change can neither resize nor add a cell.
+     - high
+     - The register read data and error flops keep at least 0.6 ns of setup
+       slack after the kit-update ECO, checked by ``make eco-timing``. The
+       ECO's worst paths are the receive lanes' bitmap paths, and the
+       register reads had 0.975 ns in release 1.1 and 1.178 ns in 1.2. A
+       group of every type, with extra ``or2``, ``and2`` and ``nor2``,
+       stands at the middle of those flops.
+     - ``make eco-timing`` (1.178 ns); run revb-01 (``reg_rdata[0]``
+       +1.346 ns, ``reg_error`` +1.990 ns)
+   * - R29
+     - Revision B behind a define in ``rtl/`` shares the synthesis output
+       and stamps with revision A, so one ``make signoff`` judges one level
+       against the other's netlist.
+     - high
+     - ``rtl/`` and ``tb/`` stay at revision A. Revision B is a patch in
+       ``eco/revb/`` that make applies to a copy in ``build/revb/src``, with
+       its own design file, synthesis and stamps.
+     - ``make signoff`` (each level's rtl and equiv checks); ``ring,read_only`` fails on revision B's RTL with revision A's bench and passes with its own, and the reverse
+   * - R30
+     - 750 spares in 12-cell clusters every 150 um in three rows do not add
+       up, leave the macro gaps about 280 um from a cluster, and 14 types do
+       not fit a 12-cell cluster.
+     - medium
+     - Clusters of all 15 types on a hexagonal grid of 100 um reach over the
+       rows, the gaps and ends included, topped up where a row point is out
+       of reach. The count follows from the grid (2,419 spares and 645 tie
+       cells), and the check states the reach.
+     - run spares-01; ``make check-spares`` (100.2 um at most) and ``make check-spares-fails``

@@ -9,10 +9,11 @@ Lingcod-AGG integration notes
 
 Lingcod-AGG is delivered as a hard block for the bridge's top level, placed
 as a strip between the Ethernet switch (north) and the MoCA baseband (south).
-It comes at two levels, which share ports, pins, outline, macros and supply
-grid: the base design on the installed IHP SG13G2 kit, and the kit-update ECO
-on the updated kit. This note gives what chip assembly needs to place,
-connect, power and time either of them. The ports and registers are
+It comes at three levels, which share ports, pins, outline, macros and
+supply grid: the base design on the installed IHP SG13G2 kit, the kit-update
+ECO on the updated kit, and revision B, a metal change of the kit-update ECO
+on the same kit. This note gives what chip assembly needs to place,
+connect, power and time each of them. The ports and registers are
 specified in the Lingcod-AGG interface specification.
 
 1 Views and kit releases
@@ -32,9 +33,12 @@ ECO          updated kit (delay    ``make eco-gds eco-views``   ``build/eco/view
              ``sg13g2_buf_1``      database, which make
              banned, routing       rebuilds)
              capacitance x1.12)
+Revision B   updated kit           ``make revb-gds revb-views`` ``build/revb/views``,
+                                   (needs the ECO's final       ``build/revb/final``
+                                   database)
 ============ ===================== ============================ ==============================
 
-Both folders hold the same set of files, listed below.
+Each level's folders hold the same set of files, listed below.
 
 =============================================== ==========================================
 File                                            Content
@@ -55,10 +59,18 @@ File                                            Content
 ``views/lingcod_agg_shift.sdc``                 clock tree
 =============================================== ==========================================
 
-The ECO's models are timed with the updated kit's Liberty and extraction
-rules, which make derives at build time into ``build/eco/kit``. A top built
-on the updated kit must use the ECO's views, and one on the installed kit the
-base's. The two levels' LEF abstracts are equal in pins and obstructions.
+The ECO's and revision B's models are timed with the updated kit's Liberty
+and extraction rules, which make derives at build time into
+``build/eco/kit``. A top built on the updated kit must use the ECO's or
+revision B's views, and one on the installed kit the base's. The levels'
+LEF abstracts are equal in pins and obstructions.
+
+Revision B differs from the ECO in metal only: the same cells stand in the
+same places, and only 13 nets are wired differently, on Metal1 to Metal5.
+Its GDS can therefore replace the ECO's in a chip whose base layers are
+already made. The base holds 2,419 spare cells in 161 groups for such
+changes, of which revision B uses four (design specification, sections 11
+and 12). Bits [7:0] of the ID register give the metal revision.
 
 2 Placement and pins
 ====================
@@ -218,7 +230,7 @@ for that mode.
 8 Known weaknesses
 ==================
 
-The design specification, section 11, lists the known weaknesses. Those that
+The design specification, section 13, lists the known weaknesses. Those that
 concern the chip are these:
 
 * The fragment header has no generation field, so a node table entry must
@@ -228,4 +240,4 @@ concern the chip are these:
   baseband's choice.
 * The static drop is computed with every TopMetal1 strap fed along its whole
   length. The chip's TopMetal2 pitch sets the real feed points.
-* The kit's extra DRC rules and density checks were not run on the block.
+* The kit's density rules were not run on the block, at any level.

@@ -20,8 +20,10 @@ Ethernet switch. Tables, limits and counters are reached over an 8-bit
 register ring.
 
 The block is built on IHP SG13G2 with a 120 MHz core clock. It holds about
-56,000 standard cells and eight SRAM macros, and is implemented flat as one
-level (``lingcod_agg``). The planned size is the sum of the unit table in
+56,000 standard cells and eight SRAM macros, and is implemented flat
+(``lingcod_agg``). It is signed off at three levels that share that layout:
+the base, the kit-update ECO (section 10) and revision B, a metal change of
+the ECO on spare cells (sections 11 and 12). The planned size is the sum of the unit table in
 section 1.1 (55,196 cells at ``NODES`` = 12). The requirements' estimate of
 about 32,000 cells was made before the units were sized, and section 1.1
 gives the units that exceed it and why. The ports, formats and registers are specified in the
@@ -618,6 +620,67 @@ the hold of its neighbours in a way that a metal change cannot repair, and
 a don't-touch flop stops the tree builder. A fix that needs new state
 therefore needs new base layers.
 
+12 Revision B
+==============
+
+Revision B is a metal change of the kit-update ECO, signed off as the level
+``lingcod_agg_revb``. ID reads 0x4C470101, and a ring write to ID or STATUS
+ends with the error status and changes nothing (interface specification,
+section 7.1). Revision A is the function of the base and of the
+kit-update ECO, and ``rtl/`` and ``tb/`` stay at it.
+
+12.1 Sources
+------------
+
+The change is the patch ``eco/revb/revision_b.patch``. Its RTL part sets ID's
+metal revision bits to 0x01 and adds a write to ID or STATUS to the
+register file's error term. Its testbench part sets the model's metal
+revision and the status that it expects for those writes. Make applies the
+patch to a copy of ``rtl/`` and ``tb/`` in ``build/revb/src``, writes a
+design file for the copy and synthesises it, with its own stamps. That
+netlist is the reference of revision B's equivalence check. The base and the
+kit-update ECO are still built and proved against ``rtl/``, and their bench
+is the unpatched one.
+
+12.2 Patch
+----------
+
+The patch changes the next state of the two registers whose function
+differs, and nothing else. The table below gives the terms that it adds.
+
+======================= ===================================================
+Register                Next state in revision B
+======================= ===================================================
+``u_regs.reg_rdata[0]`` revision A's next state OR the ID select
+                        (``reg_addr`` = 0x0000)
+``u_regs.reg_error``    revision A's next state OR (write access AND (ID
+                        select OR STATUS select))
+======================= ===================================================
+
+The ID select, the STATUS select and the inverted write access are nets of
+the ECO's netlist. The patch script finds them among the 2,774 nets of the
+registers' fan-in by their truth tables over ``reg_addr``, ``reg_req`` and
+``reg_write``, computed from the cells' Liberty functions. Four spares carry
+the terms: a ``nor2`` of the two selects, a ``nor2`` of that and the
+inverted write access, and an ``or2`` in front of each register's D pin.
+Each is the nearest unused spare of its type to its register whose pins the
+router can reach past the held wires. Before routing, the script checks that
+each new D net computes the function in the table. The spares' inputs leave
+their tie nets, and their tie cells stay in place.
+
+12.3 Routing and timing
+-----------------------
+
+Every net that the patch does not change keeps its wires and vias: they are
+held as special wires while the 13 changed nets are routed on Metal1 to
+Metal5, and the router mends an antenna only by a change of layer. No cell
+is added, removed, moved or resized, so the fillers stay as they are.
+``make revb-check-wiring`` compares the two levels' DEF files net by net,
+and the sign-off's frozen check compares the base layers. Timing rests on
+the spares alone. At the updated slow corner ``reg_rdata[0]`` keeps
+1.346 ns of setup slack and ``reg_error`` 1.990 ns, against 1.474 and
+2.890 ns in the ECO, and the block's worst slack is the ECO's.
+
 13 Known weaknesses
 ===================
 
@@ -632,11 +695,11 @@ and are not resolved.
 * The page reserve and the progress argument of the receive lanes assume that
   each channel delivers a source's fragments in order and that an aggregate's
   two fragments together hold at most 512 payload words.
-* In release 1.1 the mutant check draws new mutants, because the RTL
-  changed, and the testbench was not changed with it. Three survive (run
-  release-1.1), mutants 90, 28 and 103. Mutant 90, which also survived in
-  release 1.0, is equivalent to the design, but the proof of the mutant
-  check does not finish on it. It holds the distributor's cut-page
+* Two mutants survive the testbench of release 1.2, mutants 90 and 103.
+  Mutant 28, which survived in release 1.1, is killed by the test
+  ``lone_page``. Mutant 90, which also survived in releases 1.0 and 1.1,
+  is equivalent to the design, but the proof of the mutant check does not
+  finish on it. It holds the distributor's cut-page
   compare (``walk_index == cut_data[8:4]``) at 1 where it enables the write
   of ``cut_word_in_page``, so the walk also writes the register on the pages
   of the cut frame before the cut page. The value is ``cut_data[3:0]`` on
@@ -651,20 +714,19 @@ and are not resolved.
   fill words without using the word position, or a pair with payload on both
   channels, whose walk writes the register again. No port differs in any
   cycle.
-* Mutant 28 inverts bit 33 of the page pool's frame mask in the OR that
-  opens group 2's mask and map gates (``mask_any``). Where another bit of
-  the group is set, or none is, the gate opens as before or more often,
-  which changes no register. It differs only when page 33 is the one page
-  of its group in a frame's mask at a decision or a drop: the gate then
-  stays closed and the mask bit is not cleared. The assertion
-  ``mask_gate_covers`` reports that case, but the workload of the locked
-  testbench never reaches it. A directed test of a frame whose pages all
-  lie in other groups except page 33 would kill it.
 * Mutant 103 holds ``job_load`` at 0 where it loads the distributor's
   ``job_frames``, the frame count that starts the fragment readers' frame
-  counts. The testbench does not see the stale count. It was not shown to
-  be equivalent, and no test of the locked testbench reaches a fragment
-  whose output depends on it.
+  counts. The count then stays at its start value, so a reader fetches a
+  few page descriptors past the end of its fragment. Those fetches are
+  discarded when the next job starts, and pages are freed by bank reads,
+  not by fetches, so every word at every port is unchanged. Only the cycle
+  in which channel 1's words and the next aggregate start moves, by up to 3
+  cycles, and the interface specification bounds neither. Two attempts at a
+  test found no difference that it limits: the 12 bench runs compared word
+  for word, and sustained and peak aggregate rates with 64-byte frames at a
+  frame limit of 1, up to 24 aggregates queued, were equal to the cycle.
+  The RTL assertion ``desc_ports_apart`` fires on the mutant, but the
+  mutant check removes assertions.
 * After a reorder timeout the held aggregates are released one at a time.
   A fragment that arrives 16 or more ahead of the base before the window has
   emptied is rejected, so a sender that kept sending loses that aggregate

@@ -53,6 +53,12 @@ PIN_GROUPS = [
 ]
 OTHER_PINS = 0x888888
 
+# Spare groups, in pixels, and those with a spare wired in
+SPARE_SIZE   = 4
+SPARE_COLOUR = 0x1B4F9C
+USED_SIZE    = 9
+USED_COLOUR  = 0x00B050
+
 
 def main():
     list_path, png_path = sys.argv[1:3]
@@ -66,6 +72,7 @@ def main():
     macros = []
     cells = []
     pins = []
+    spares = []
     with open(list_path) as listing:
         for number, line in enumerate(listing, 1):
             fields = line.split()
@@ -83,6 +90,8 @@ def main():
                     cells.append([float(value) for value in fields[1:5]])
                 elif kind == "pin":
                     pins.append((fields[1], fields[2], db.DBox(*map(float, fields[3:7]))))
+                elif kind == "spare":
+                    spares.append((fields[1], int(fields[2]), db.DBox(*map(float, fields[3:7]))))
                 else:
                     raise ValueError(kind)
             except (ValueError, TypeError, IndexError):
@@ -184,6 +193,22 @@ def main():
         text(macro_size, size, size_size, centre.x, centre.y - 0.9 * name_size * scale)
 
     # ------------------------------------------------------------------------
+    # Spare groups
+    # ------------------------------------------------------------------------
+
+    def marker(shapes, centre, size):
+        half = size * scale / 2
+        shapes.insert(db.DBox(centre.x - half, centre.y - half, centre.x + half, centre.y + half))
+
+    spare_shapes = layer(SPARE_COLOUR)
+    used_shapes = layer(USED_COLOUR, SPARE_COLOUR)
+    for name, used, box in spares:
+        if used:
+            marker(used_shapes, box.center(), USED_SIZE)
+        else:
+            marker(spare_shapes, box.center(), SPARE_SIZE)
+
+    # ------------------------------------------------------------------------
     # Title and density key
     # ------------------------------------------------------------------------
 
@@ -211,6 +236,22 @@ def main():
         key_x += swatch
     text(title, "100%", TEXT_SMALL, key_x + 4 * scale, key_y, align="left")
     label_rows["south"][0].append((key_x - len(DENSITY_COLOURS) * swatch - length, die.right))
+
+    # Spare key below the density key
+    if spares:
+        key_y = row_y("south", 1)
+        key_x = die.right
+        if any(used for name, used, box in spares):
+            key_x -= text_length("spare in use", TEXT_SMALL)
+            text(title, "spare in use", TEXT_SMALL, key_x, key_y, align="left")
+            key_x -= 10 * scale
+            marker(used_shapes, db.DPoint(key_x, key_y), USED_SIZE)
+            key_x -= 24 * scale
+        key_x -= text_length("spare group", TEXT_SMALL)
+        text(title, "spare group", TEXT_SMALL, key_x, key_y, align="left")
+        key_x -= 10 * scale
+        marker(spare_shapes, db.DPoint(key_x, key_y), SPARE_SIZE)
+        label_rows["south"][1].append((key_x - 10 * scale, die.right))
 
     # ------------------------------------------------------------------------
     # Pins and their groups
@@ -296,7 +337,7 @@ def main():
     view.max_hier()
     view.save_image_with_options(png_path, width, height, 0, 2, 0, frame, False)
     print(f"picture: {png_path}, {width} x {height} pixels, {len(macros)} macros, "
-          f"{len(cells)} cells, {len(pins)} pins")
+          f"{len(cells)} cells, {len(spares)} spare groups, {len(pins)} pins")
 
 
 if __name__ == "__main__":

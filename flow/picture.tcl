@@ -51,6 +51,36 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Spare groups, and whether a spare of the group is wired in
+# ----------------------------------------------------------------------------
+
+set spare_groups [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp {^(spare_(c[0-9]+|regs))_} [$inst getName] -> group]} {
+        continue
+    }
+    set used 0
+    if {![regexp {_tie[0-9]+$} [$inst getName]]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set used 1
+            }
+        }
+    }
+    lassign [microns [$inst getBBox]] x0 y0 x1 y1
+    if {[dict exists $spare_groups $group]} {
+        lassign [dict get $spare_groups $group] count gx0 gy0 gx1 gy1
+        dict set spare_groups $group [list [expr {$count + $used}] [expr {min($x0, $gx0)}] [expr {min($y0, $gy0)}] \
+            [expr {max($x1, $gx1)}] [expr {max($y1, $gy1)}]]
+    } else {
+        dict set spare_groups $group [list $used $x0 $y0 $x1 $y1]
+    }
+}
+dict for {group values} $spare_groups {
+    puts $out "spare $group $values"
+}
+
+# ----------------------------------------------------------------------------
 # Signal pins, by the die edge they lie on
 # ----------------------------------------------------------------------------
 
@@ -77,4 +107,4 @@ close $out
 if {$macros == 0 || $cells == 0 || $pins == 0} {
     error "picture: $macros macros, $cells cells and $pins pins in $::env(PICTURE_DEF)"
 }
-puts "Picture: $macros macros, $cells cells, $pins pins"
+puts "Picture: $macros macros, $cells cells, [dict size $spare_groups] spare groups, $pins pins"
