@@ -83,3 +83,19 @@ proc save_eco_stage {name} {
     write_db $::eco_build/$name.odb
     write_def $::eco_build/$name.def
 }
+
+# Routed checks and timing of a level's final database. Returns the count
+# of antenna violations.
+proc report_final_stage {spef} {
+    set antennas [check_antennas -report_file $::eco_reports/antennas_final.rpt]
+    drt::check_drc -output_file $::eco_reports/final_drc.rpt
+
+    read_eco_extracted $spef
+    write_timing_summary $::eco_reports/final_timing.rpt $::repair_corners
+    report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $::eco_reports/final_setup.rpt
+    report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $::eco_reports/final_hold.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $::eco_reports/final_limits.rpt
+    report_worst_slack -max
+    report_worst_slack -min
+    return $antennas
+}

@@ -23,13 +23,4 @@ write_verilog -remove_cells $filler_cells $final/$design_top.v
 # Routed checks and timing
 # ----------------------------------------------------------------------------
 
-check_antennas -report_file $eco_reports/antennas_final.rpt
-drt::check_drc -output_file $eco_reports/final_drc.rpt
-
-read_eco_extracted $eco_build/3_eco_final.spef
-write_timing_summary $eco_reports/final_timing.rpt $repair_corners
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $eco_reports/final_setup.rpt
-report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $eco_reports/final_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $eco_reports/final_limits.rpt
-report_worst_slack -max
-report_worst_slack -min
+report_final_stage $eco_build/3_eco_final.spef

@@ -1622,6 +1622,21 @@ module lingcod_agg_tb;
     end
   endtask
 
+  // Frames sent while the core is in reset, each answered with the error
+  // status
+  task automatic ring_burst_in_reset(ring_txn frames[$], string what);
+    foreach (frames[i])
+      ring.queue.push_back(frames[i]);
+    foreach (frames[i]) begin
+      while (!frames[i].done && !frames[i].lost)
+        @(posedge ring_clk);
+      if (frames[i].lost)
+        fail($sformatf("%s: frame lost during the core reset", what));
+      else
+        expect_equal(frames[i].status(), RING_STATUS_ERROR, $sformatf("%s: status during the core reset", what));
+    end
+  endtask
+
   task automatic test_ring();
     ring_txn frames[$];
     int addresses[$];
@@ -1723,16 +1738,7 @@ module lingcod_agg_tb;
     frames.push_back(ring_frame(0, 1, REG_NODE_ID, 32'h0000_0005));
     frames.push_back(ring_frame(0, 0, REG_COUNT_BASE, 0));
     frames.push_back(ring_frame(0, 1, REG_NODE_BASE + 1, 32'h8000_1234));
-    foreach (frames[i])
-      ring.queue.push_back(frames[i]);
-    foreach (frames[i]) begin
-      while (!frames[i].done && !frames[i].lost)
-        @(posedge ring_clk);
-      if (frames[i].lost)
-        fail("ring: frame lost during the core reset");
-      else
-        expect_equal(frames[i].status(), RING_STATUS_ERROR, "ring: status during the core reset");
-    end
+    ring_burst_in_reset(frames, "ring");
     #2;
     rst_n = 1'b1;
     wait_core_out_of_reset();
@@ -3305,16 +3311,7 @@ module lingcod_agg_tb;
     frames.delete();
     frames.push_back(ring_frame(0, 1, REG_ID, rnd.next()));
     frames.push_back(ring_frame(0, 1, REG_STATUS, rnd.next()));
-    foreach (frames[i])
-      ring.queue.push_back(frames[i]);
-    foreach (frames[i]) begin
-      while (!frames[i].done && !frames[i].lost)
-        @(posedge ring_clk);
-      if (frames[i].lost)
-        fail("read_only: write lost during the core reset");
-      else
-        expect_equal(frames[i].status(), RING_STATUS_ERROR, "read_only: status of a write during the core reset");
-    end
+    ring_burst_in_reset(frames, "read_only");
     #2;
     rst_n = 1'b1;
     wait_core_out_of_reset();
