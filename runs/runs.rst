@@ -10,7 +10,7 @@ Lingcod-AGG runs
 Each run that decided something has a record in this folder. Its pictures
 are drawn by ``make picture`` (place-01 to route-02 by earlier versions of
 the picture scripts, eco-02 by ``make eco-picture``; signoff-05,
-release-1.0 and release-1.1 show the base, spares-01 the base with its
+release-1.0, release-1.1 and release-1.2 show the base, spares-01 the base with its
 spare groups, revb-01 revision B), and ``signoff.csv`` is
 written by the sign-off command's ``--record``. The table lists them in
 order. Times are slack at the slow corner (1.08 V, 125 C) with 5% OCV and the
@@ -64,4 +64,6 @@ spares-01   bddcc2e  ECO sign-off +0.275   0.000     +0.077    n/a       0     1
                                                                                              instances changed
 revb-01     36b1e15  rev. B       +0.275   0.000     +0.077    n/a       0     1.403 cells  PARTIAL: 27 passed; 4
                                                                                              spares, 13 nets rerouted
+release-1.2 b50c900  sign-off     +0.594   0.000     +0.085    0 short   0     1.402 cells  PASS: base, make signoff
+                                                                                             with the extra DRC rules
 =========== ======== ============ ======== ========= ========= ========= ===== ============ ===========================

@@ -4,19 +4,19 @@ lingcod_agg,bench_rx_beats_per_cycle,1
 lingcod_agg,bench_tx_beats_per_cycle,1
 lingcod_agg,bench_workload_end_ns,169460
 lingcod_agg,bench_workload_start_ns,19466
-lingcod_agg,cell_area_um2,1.3691e+06
+lingcod_agg,cell_area_um2,1.40158e+06
 lingcod_agg,core_area_um2,4.40387e+06
 lingcod_agg,die_area_um2,4.48953e+06
 lingcod_agg,excepted_endpoints,8130
 lingcod_agg,exceptions,17
-lingcod_agg,hold_slack_ns,0.071887
+lingcod_agg,hold_slack_ns,0.085127
 lingcod_agg,max_delays_ns,98.333
 lingcod_agg,period_ns,8.333
-lingcod_agg,power_mw,30.9571
-lingcod_agg,setup_slack_ns,0.603237
+lingcod_agg,power_mw,30.9446
+lingcod_agg,setup_slack_ns,0.594492
 lingcod_agg,synth_cells,55764
 lingcod_agg,timed_endpoints,55428
-lingcod_agg,wire_length_um,5.38335e+06
+lingcod_agg,wire_length_um,5.39833e+06
 lingcod_agg_eco,bench_cycles,24870
 lingcod_agg_eco,bench_rx_beats_per_cycle,1
 lingcod_agg_eco,bench_tx_beats_per_cycle,1
