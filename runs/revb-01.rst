@@ -3,9 +3,9 @@
    revb-01.rst : revision B in metal on the kit-update ECO
    ===========================================================================
 
-=================================================
+==================================================
 revb-01: revision B in metal on the kit-update ECO
-=================================================
+==================================================
 
 .. image:: revb-01.png
    :width: 1600
