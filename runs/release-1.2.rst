@@ -55,6 +55,21 @@ or 1,429 flops), scan flush through all eight chains, the four-state reset
 simulation, the spare check (2,419 spares, 100.2 um at most) and the
 hand-off check of the base's views.
 
+Verdict of the release run
+--------------------------
+
+In the same clone and build, once the base had passed, the sign-off command
+was run with ``--release`` on the base's configuration, with its own output
+folder. It passed in 36.3 minutes (18.6 GB peak), the kit's extra DRC rules left out as the
+release bar allows for a block of this size:
+
+::
+
+   signoff run signoff/lingcod_agg.toml --release --out build/signoff/release-base
+   PASS  drc          3 of 3 items passed, 2161 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS lingcod_agg: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Figures
 -------
 
@@ -85,7 +100,5 @@ Not run
 * The ECO's and revision B's full sign-offs and the kit's extra DRC rules
   at those levels. ``make signoff`` in the release build resumes at the
   ECO.
-* ``signoff run --release`` on each configuration. The base's was started
-  in the same build once the base had passed, and its verdict is not
-  recorded here.
+* ``signoff run --release`` on the ECO's and revision B's configurations.
 * The kit's density rules, at any level.

@@ -66,4 +66,5 @@ revb-01     36b1e15  rev. B       +0.275   0.000     +0.077    n/a       0     1
                                                                                              spares, 13 nets rerouted
 release-1.2 b50c900  sign-off     +0.594   0.000     +0.085    0 short   0     1.402 cells  PASS: base, make signoff
                                                                                              with the extra DRC rules
+release-1.2 b50c900  --release    +0.594   0.000     +0.085    0 short   0     1.402 cells  PASS: base, 30 passed
 =========== ======== ============ ======== ========= ========= ========= ===== ============ ===========================
