@@ -5,6 +5,12 @@
 include = ["signoff/lingcod_agg_eco.limits.toml", "signoff/lingcod_agg_common.toml"]
 design = "design.json"
 
+# Every tool's time-out doubled. The kit's extra front-end DRC deck runs
+# single-core for about 2.6 hours at this size, close to its 3-hour default
+# time-out, which it overran at the kit-update ECO in release 1.2's first
+# sign-off of that level.
+patience = 2
+
 # No functional change: the synthesized netlist is the base's
 [files]
 synth = "build/flow/synth/lingcod_agg.v"

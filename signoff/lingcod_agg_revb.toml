@@ -5,6 +5,12 @@
 include = ["signoff/lingcod_agg_revb.limits.toml", "signoff/lingcod_agg_common.toml"]
 design = "build/revb/design.json"
 
+# Every tool's time-out doubled. The kit's extra front-end DRC deck runs
+# single-core for about 2.6 hours at this size, close to its 3-hour default
+# time-out, which it overran at the kit-update ECO in release 1.2's first
+# sign-off of that level.
+patience = 2
+
 # The patched RTL's synthesis is the equivalence reference. The layout is
 # the ECO's, changed in metal on spare cells.
 [files]
