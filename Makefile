@@ -537,9 +537,11 @@ ci-early: $(BUILD)/6_detail_place.odb
 # Clock gate faults
 # ----------------------------------------------------------------------------
 
-# Each patch narrows one gate enable in a copy of the sources. The bench, run
-# by the sign-off command on that copy, must fail on the assertion that the
-# patch is named after. The copies are independent, so make -j3 runs three.
+# Each patch narrows one gate enable in a copy of the sources, or, in
+# desc_ports_apart, leaves the distributor's frame count unloaded as the
+# surviving mutant 103 does. The bench, run by the sign-off command on that
+# copy, must fail on the assertion that the patch is named after. The copies
+# are independent, so make -j3 runs three.
 GATE_FAULT_DIR     := build/gate_faults
 GATE_FAULT_SOURCES := design.json Makefile rtl tb doc constraints signoff
 GATE_FAULTS        := $(addprefix gate-fault-,$(basename $(notdir $(wildcard tests/cases/faults/*.patch))))

@@ -721,12 +721,22 @@ and are not resolved.
   discarded when the next job starts, and pages are freed by bank reads,
   not by fetches, so every word at every port is unchanged. Only the cycle
   in which channel 1's words and the next aggregate start moves, by up to 3
-  cycles, and the interface specification bounds neither. Two attempts at a
-  test found no difference that it limits: the 12 bench runs compared word
-  for word, and sustained and peak aggregate rates with 64-byte frames at a
-  frame limit of 1, up to 24 aggregates queued, were equal to the cycle.
-  The RTL assertion ``desc_ports_apart`` fires on the mutant, but the
-  mutant check removes assertions.
+  cycles, and the interface specification bounds neither. Three attempts
+  at a test found no check that the mutant check keeps. The first two
+  found no difference at the ports that the interface specification
+  limits: the 12 bench runs compared word for word, and sustained and peak
+  aggregate rates with 64-byte frames at a frame limit of 1, up to 24
+  aggregates queued, were equal to the cycle. The two fragments' start
+  cycles differ by -4 to +4 in both the design and the mutant, inside the
+  testbench's tolerance of 7 for "start together". The third attempt
+  checked the two-port macros' port rule (no read of a word that the other
+  port writes in the same cycle; the macro has no conflict handling) with
+  a checker bound into every macro instance. The sign-off's design check
+  refuses it, since the testbench may not reach inside the design. The
+  mutant does break that rule: the RTL assertion ``desc_ports_apart``
+  fires on it in three of the 12 bench runs (workload, close rules and
+  loopback), which ``make gate-fault-desc_ports_apart`` shows on a patched
+  copy, but the mutant check removes assertions.
 * After a reorder timeout the held aggregates are released one at a time.
   A fragment that arrives 16 or more ahead of the base before the window has
   emptied is rejected, so a sender that kept sending loses that aggregate
