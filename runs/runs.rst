@@ -67,4 +67,10 @@ revb-01     36b1e15  rev. B       +0.275   0.000     +0.077    n/a       0     1
 release-1.2 b50c900  sign-off     +0.594   0.000     +0.085    0 short   0     1.402 cells  PASS: base, make signoff
                                                                                              with the extra DRC rules
 release-1.2 b50c900  --release    +0.594   0.000     +0.085    0 short   0     1.402 cells  PASS: base, 30 passed
+release-1.2 b50c900  ECO sign-off +0.275   0.000     +0.077    n/a       error 1.403 cells  FAIL: extra DRC deck timed
+                                                                                             out at 180 min; 29 passed
+release-1.2 b50c900  --release    +0.275   0.000     +0.077    n/a       0     1.403 cells  FAIL: ECO, record only
+                                                                                             (1.1's); 30 passed
+release-1.2 1370c9f  rev. B       +0.275   0.000     +0.077    n/a       0     1.403 cells  PASS: rev. B, make signoff
+                                                                                             with the extra DRC rules
 =========== ======== ============ ======== ========= ========= ========= ===== ============ ===========================

@@ -22,17 +22,35 @@ lingcod_agg_eco,bench_rx_beats_per_cycle,1
 lingcod_agg_eco,bench_tx_beats_per_cycle,1
 lingcod_agg_eco,bench_workload_end_ns,169460
 lingcod_agg_eco,bench_workload_start_ns,19466
-lingcod_agg_eco,cell_area_um2,1.3722e+06
-lingcod_agg_eco,changed_instance_fraction,0.00495295
+lingcod_agg_eco,cell_area_um2,1.40345e+06
+lingcod_agg_eco,changed_instance_fraction,0.00298139
 lingcod_agg_eco,core_area_um2,4.40387e+06
 lingcod_agg_eco,die_area_um2,4.48953e+06
 lingcod_agg_eco,excepted_endpoints,8130
 lingcod_agg_eco,exceptions,17
-lingcod_agg_eco,hold_slack_ns,0.097096
+lingcod_agg_eco,hold_slack_ns,0.077217
 lingcod_agg_eco,max_delays_ns,98.333
 lingcod_agg_eco,period_ns,8.333
-lingcod_agg_eco,power_mw,31.6751
-lingcod_agg_eco,setup_slack_ns,0.338394
+lingcod_agg_eco,power_mw,31.6766
+lingcod_agg_eco,setup_slack_ns,0.275473
 lingcod_agg_eco,synth_cells,55764
 lingcod_agg_eco,timed_endpoints,55428
-lingcod_agg_eco,wire_length_um,5.38837e+06
+lingcod_agg_eco,wire_length_um,5.40151e+06
+lingcod_agg_revb,bench_cycles,24870
+lingcod_agg_revb,bench_rx_beats_per_cycle,1
+lingcod_agg_revb,bench_tx_beats_per_cycle,1
+lingcod_agg_revb,bench_workload_end_ns,169460
+lingcod_agg_revb,bench_workload_start_ns,19466
+lingcod_agg_revb,cell_area_um2,1.40345e+06
+lingcod_agg_revb,core_area_um2,4.40387e+06
+lingcod_agg_revb,die_area_um2,4.48953e+06
+lingcod_agg_revb,excepted_endpoints,8130
+lingcod_agg_revb,exceptions,17
+lingcod_agg_revb,hold_slack_ns,0.077217
+lingcod_agg_revb,max_delays_ns,98.333
+lingcod_agg_revb,period_ns,8.333
+lingcod_agg_revb,power_mw,31.6767
+lingcod_agg_revb,setup_slack_ns,0.275473
+lingcod_agg_revb,synth_cells,55850
+lingcod_agg_revb,timed_endpoints,55428
+lingcod_agg_revb,wire_length_um,5.40271e+06
