@@ -9,19 +9,28 @@ release-1.2: three levels
 
 Release 1.2 puts spare cells into the base and adds revision B, a metal
 change of the kit-update ECO on those spares (runs spares-01 and revb-01).
-``make signoff SIGNOFF_FLAGS=--record THREADS=8`` was started in a fresh
-clone of the release commit b50c900. It rebuilt the base from synthesis to
-GDS, passed the base's project scripts and ran the sign-off command on the
-base's configuration, with the kit's extra DRC rules. Its final DEF is byte
-for byte that of the trial layout (MD5 350445b0), and so are the ECO's
-(0fa11146) and revision B's (d7b8cb7a), which were built in the same clone
-while the base's sign-off ran.
+Its release commit is edfb271. It was signed off in two builds, each a
+fresh clone with ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` (or a
+level's own target), one level at a time:
+
+* The first build began at b50c900. The base passed there, and its
+  ``--release`` run too. The ECO's sign-off failed on a DRC deck's
+  time-out, which led to the release commit: b50c900 with every time-out
+  of the ECO's and revision B's configurations doubled. Revision B then
+  passed in the same build, at that change.
+* The second build, a fresh clone of edfb271, brought the ECO, then the
+  base and revision B, to SIGNOFF PASS, all three from ``make`` on one
+  build, with ``--release`` runs of the ECO and revision B between them.
+
+In both builds the final DEFs are byte for byte those of the trial layouts
+(MD5 350445b0 for the base, 0fa11146 for the ECO and d7b8cb7a for
+revision B).
 
 .. image:: spares-01.png
    :width: 100%
 
-Verdicts of make signoff
-------------------------
+First release build
+-------------------
 
 The base's sign-off passed, with the kit's extra DRC rules, in 175.3
 minutes and with a peak of 23.9 GB in use on the machine (``flow/measure.sh``).
@@ -78,9 +87,10 @@ doubles every time-out of those two levels and changes nothing else. No
 input of the base level changed, so the base's pass stands, and the
 release commit of 1.2 is 1370c9f. That commit was not kept in the
 repository's history; edfb271 makes the same change to the same two files
-on the same parent and is the release commit of 1.2 as kept. The release build was moved to it in
-place, and ``make signoff-revb`` was run next, since revision B had not
-yet had a full sign-off; the ECO's sign-off is to be run again after it.
+on the same parent and is the release commit of 1.2 as kept. The first build was moved to it
+in place, and ``make signoff-revb`` was run next, since revision B had
+not yet had a full sign-off. The ECO's sign-off ran again in the second
+build.
 
 Revision B's sign-off at 1370c9f passed, with the kit's extra DRC rules,
 in 208.2 minutes, alone on the machine, with a peak of 21.8 GB. Its
@@ -109,8 +119,8 @@ or 1,429 flops), scan flush through all eight chains, the four-state reset
 simulation, the spare check (2,419 spares, 100.2 um at most) and the
 hand-off check of the base's views.
 
-Verdict of the release run
---------------------------
+Release runs of the first build
+-------------------------------
 
 In the same clone and build, once the base had passed, the sign-off command
 was run with ``--release`` on the base's configuration, with its own output
@@ -139,23 +149,116 @@ since the level that records them had not finished yet.
            fail changed_instance_fraction: 0.0029814, recorded as 0.004953 (within 9.91e-05)
    SIGNOFF FAIL lingcod_agg_eco (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
 
-It is to be run again once the ECO's level has passed. A release run
+It passed in the second build, after the ECO's level. A release run
 follows its level's recording run, and no other run goes beside a level.
+
+Second release build
+--------------------
+
+A fresh clone of edfb271 was built with ``make signoff-eco
+SIGNOFF_FLAGS=--record THREADS=8``, since the ECO was the level still to
+pass. It rebuilt the base and the ECO from synthesis (a few minutes; the
+flow's stages are quick, the sign-off's DRC decks are not), passed the
+ECO's project scripts, among them ``make eco-timing`` with the register
+read paths at +1.178 ns at the updated slow corner (``reg_rdata[5]``), and
+ran the ECO's sign-off. It passed, with the kit's extra DRC rules, in 97.8
+minutes alone on the machine, with a peak of 21.2 GB. Its DRC took 5,852
+seconds and found no marker; the extra front-end deck ran from 13:31 to
+14:58, 87 minutes, where the same deck had taken 157 to 183 minutes in the
+first build. Nothing else in the run changed: its figures in
+``runs/signoff.csv`` are those that the first build's failed run had
+recorded, digit for digit.
+
+::
+
+   make signoff-eco SIGNOFF_FLAGS=--record THREADS=8
+   PASS  coverage     3 of 3 items passed, 321 s
+   PASS  frozen       6 of 6 items passed, 462 s
+   PASS  mutants      2 of 2 items passed, 722 s
+           note: survivor 90 (control): rtl/tx_distributor.sv:400: ...
+           note: survivor 103 (control): rtl/tx_distributor.sv:347: ...
+   PASS  lvs          11 of 11 items passed, 1094 s
+   PASS  drc          3 of 3 items passed, 5852 s
+           note: density was not checked
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS lingcod_agg_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Revision B's layout was built next in the same build (``make revb-gds
+revb-views``, 1.3 minutes), and the release runs of the ECO and of revision
+B were run side by side, with ``runs/signoff.csv`` holding the figures that
+the two levels had recorded. Both passed, in 27.5 minutes each, with a peak
+of 40.3 GB for the two together; the ECO's run was the first with its own
+recorded figures to compare:
+
+::
+
+   signoff run signoff/lingcod_agg_eco.toml --release --out build/signoff/release-eco
+   PASS  frozen       6 of 6 items passed, 751 s
+   PASS  drc          3 of 3 items passed, 1633 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS lingcod_agg_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+   signoff run signoff/lingcod_agg_revb.toml --release --out build/signoff/release-revb
+   PASS  frozen       5 of 5 items passed, 602 s
+   PASS  drc          3 of 3 items passed, 1627 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS lingcod_agg_revb: 31 passed; not applicable: rebuilt, levels, faults
+
+Then ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` ran in the same
+build. It drew the base's GDS, views and clock reports, which the ECO's
+target had not needed, passed the base's project scripts and signed off
+the base: SIGNOFF PASS, 29 passed, in 97.4 minutes with a peak of 20.5 GB.
+Its DRC took 5,830 seconds and found no marker (extra front-end deck 15:47
+to 17:16, 89 minutes); its coverage and mutant figures were those of the
+first build, and its recorded figures are the same. ``make`` then found the
+ECO's pass file up to date and rebuilt nothing for it, and went on to
+revision B.
+
+::
+
+   make signoff SIGNOFF_FLAGS=--record THREADS=8
+   PASS  coverage     3 of 3 items passed, 171 s
+   PASS  mutants      2 of 2 items passed, 682 s
+   PASS  lvs          11 of 11 items passed, 1043 s
+   PASS  drc          3 of 3 items passed, 5830 s
+           note: density was not checked
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS lingcod_agg: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Revision B's project scripts passed next (``make revb-timing`` with
+``reg_rdata[0]`` at +1.346 ns and ``reg_error`` at +1.990 ns at the
+updated slow corner, the wiring comparison with 13 nets rerouted and every
+other net's wiring held, the kept check, scan flush, the cell, spare and
+hand-off checks), and its sign-off passed: SIGNOFF PASS, 30 passed, in 94
+minutes with a peak of 22.7 GB. Its DRC took 5,648 seconds and found no
+marker (extra front-end deck 17:27 to 18:52, 85 minutes). With it, ``make
+signoff`` ended with all three pass files written in one build of the
+release commit.
+
+::
+
+   make signoff (continued): revision B
+   PASS  frozen       5 of 5 items passed, 336 s
+   PASS  coverage     3 of 3 items passed, 413 s
+   PASS  mutants      2 of 2 items passed, 670 s
+   PASS  lvs          11 of 11 items passed, 1001 s
+   PASS  drc          3 of 3 items passed, 5648 s
+           note: density was not checked
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS lingcod_agg_revb: 30 passed; not applicable: rebuilt, levels, faults, record
 
 Figures
 -------
 
 The table sets the figures of release 1.2's levels beside release 1.1's.
-The ECO's come from its sign-off in the release build (at b50c900, with
-the drc check timed out); setup, hold and power are those of the trial
-spares-01 too, byte for byte the same layout. Revision B's come from its
-sign-off in the release build (at 1370c9f, the same files as edfb271).
+Those of 1.2 come from the second build at edfb271; the first build's
+figures were the same at every level. Sign-off times are those of each
+level's run alone in each build (first build, second build).
 
 ============================== ============ ============ ============ ============ ============
 Figure                         1.1 base     1.2 base     1.1 ECO      1.2 ECO      1.2 rev. B
 ============================== ============ ============ ============ ============ ============
-Verdict                        PASS         PASS         PASS         FAIL (drc    PASS
-                                                                      time-out)
+Verdict                        PASS         PASS         PASS         PASS         PASS
 Setup slack, slow (ns)         +0.603       +0.594       +0.338       +0.275       +0.275
 Hold slack, fast (ns)          +0.072       +0.085       +0.097       +0.077       +0.077
 Power, typical (mW)            30.96        30.94        31.68        31.68        31.68
@@ -164,15 +267,15 @@ Placed standard cells          74,501       77,816       n/a          78,008    
 Static IR drop                 0.085%       0.084%       0.094%       0.093%       0.093%
 Lines, branches covered        98.4, 96.1%  98.4, 96.1%  98.4, 96.1%  98.4, 96.1%  98.4, 96.1%
 Mutants caught, control        97, 90%      100, 90%     97, 90%      100, 90%     100, 90%
-Kit's extra DRC rules          clean        clean        not run      timed out    clean
-Sign-off time (min)            153          175          n/a          204          208
+Kit's extra DRC rules          clean        clean        not run      clean        clean
+Sign-off time (min)            153          175, 97      n/a          FAIL, 98     208, 94
+Peak memory (GB)               not measured 23.9, 20.5   not measured 21.4, 21.2   21.8, 22.7
 ============================== ============ ============ ============ ============ ============
 
 Not run
 -------
 
-* The ECO's full sign-off to its end: its extra front-end DRC deck timed
-  out. It runs again with the doubled time-out.
-* ``signoff run --release`` on the ECO's (after its level passes) and
-  revision B's configurations.
+* ``signoff run --release`` on the base's configuration in the second
+  build. It ran in the first, at b50c900, whose base inputs are those of
+  edfb271, and passed.
 * The kit's density rules, at any level.

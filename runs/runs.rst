@@ -73,4 +73,12 @@ release-1.2 b50c900  --release    +0.275   0.000     +0.077    n/a       0     1
                                                                                              (1.1's); 30 passed
 release-1.2 1370c9f  rev. B       +0.275   0.000     +0.077    n/a       0     1.403 cells  PASS: rev. B, make signoff
                                                                                              with the extra DRC rules
+release-1.2 edfb271  ECO sign-off +0.275   0.000     +0.077    n/a       0     1.403 cells  PASS: ECO, second build,
+                                                                                             extra DRC clean, 98 min
+release-1.2 edfb271  --release    +0.275   0.000     +0.077    n/a       0     1.403 cells  PASS: ECO, 31 passed
+release-1.2 edfb271  --release    +0.275   0.000     +0.077    n/a       0     1.403 cells  PASS: rev. B, 31 passed
+release-1.2 edfb271  sign-off     +0.594   0.000     +0.085    0 short   0     1.402 cells  PASS: base, make signoff,
+                                                                                             second build, 97 min
+release-1.2 edfb271  rev. B       +0.275   0.000     +0.077    n/a       0     1.403 cells  PASS: rev. B, make signoff,
+                                                                                             second build, 94 min
 =========== ======== ============ ======== ========= ========= ========= ===== ============ ===========================
