@@ -497,7 +497,7 @@ SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_ACCEPTED  := ^SIGNOFF (PASS|OPEN|PARTIAL)( |$$)
 
 # Each step is a make target, run in this order
-CI_STEPS := ci-signoff ci-flow equiv ci-early check-floorplan check-floorplan-fails \
+CI_STEPS := ci-signoff check-reset-crossing check-reset-crossing-fails ci-flow equiv ci-early check-floorplan check-floorplan-fails \
             ci-early-eco eco check-views check-views-fails check-kept check-kept-fails eco-check-cells \
             ci-revb ci-early-revb
 
@@ -562,6 +562,44 @@ $(GATE_FAULTS): gate-fault-%: tests/cases/faults/%.patch
 	fi
 	@grep -m 1 "Assertion failed in .*\.$*: " $(GATE_FAULT_DIR)/$*.log || \
 	    { echo "$@: the bench failed without $* firing, see $(GATE_FAULT_DIR)/$*.log"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Ring reset crossing
+# ----------------------------------------------------------------------------
+
+# A ring reset alone, asserted in the cycle of a ring access, must not split
+# the request from the access that the bridge holds. No simulation without
+# delays shows that race, so the synthesized netlist is searched instead:
+# of the bridge's registers, which the ring reset does not clear, only the
+# request toggle may sample logic that it clears, and only one register of
+# it. The broken copy brings back a request decoded in the cycle in which
+# the toggle and the held access take it.
+RESET_CROSSING_DIR    := build/reset_crossing
+RESET_CROSSING_CHECK  := flow/check_reset_crossing.py
+RESET_CROSSING_BROKEN := tests/cases/ring_request_split.patch
+RESET_CROSSING_RUN     = python3 $(RESET_CROSSING_CHECK) $(1) $(addprefix --liberty ,$(SLOW_LIBS) $(MACRO_SLOW_LIBS)) \
+                         --reset u_ring_reset. --endpoints u_bridge. --allow u_bridge.request_toggle=1
+
+.PHONY: check-reset-crossing check-reset-crossing-fails
+
+check-reset-crossing: $(SYNTH_NETLIST) $(RESET_CROSSING_CHECK)
+	$(call RESET_CROSSING_RUN,$(SYNTH_NETLIST))
+
+check-reset-crossing-fails: $(RESET_CROSSING_CHECK) $(RESET_CROSSING_BROKEN)
+	@rm -rf $(RESET_CROSSING_DIR)
+	@mkdir -p $(RESET_CROSSING_DIR)/rtl
+	@cp $(RTL_FILES) $(RESET_CROSSING_DIR)/rtl/
+	@patch -s -p1 -d $(RESET_CROSSING_DIR) < $(RESET_CROSSING_BROKEN)
+	@RTL_FILES="$(patsubst rtl/%,$(RESET_CROSSING_DIR)/rtl/%,$(RTL_FILES))" SYNTH_NETLIST=$(RESET_CROSSING_DIR)/broken.v \
+	    $(SYNTH_RUN) > $(RESET_CROSSING_DIR)/synth.log 2>&1 || \
+	    { echo "$@: synthesis of the broken copy failed, see $(RESET_CROSSING_DIR)/synth.log"; exit 1; }
+	@if $(call RESET_CROSSING_RUN,$(RESET_CROSSING_DIR)/broken.v) > $(RESET_CROSSING_DIR)/broken.out; then \
+	    echo "$@: the check passed the broken copy"; exit 1; \
+	fi
+	@grep -m 3 'FAIL' $(RESET_CROSSING_DIR)/broken.out
+	@grep -q '^  u_bridge.request_toggle .*FAIL (more than 1)' $(RESET_CROSSING_DIR)/broken.out || \
+	    { echo "$@: the check failed without naming the request toggle"; exit 1; }
+	@echo "$@: the check rejects the broken copy, as it must"
 
 # ----------------------------------------------------------------------------
 # Scan shift simulation
@@ -880,6 +918,7 @@ eco-timing: $(ECO_TIMING_RUNS)
 
 # The project's own checks of each level
 SIGNOFF_BASE_CHECKS := check-cells check-cells-fails check-floorplan scan-sim scan-sim-fails xsim xsim-fails \
+                       check-reset-crossing check-reset-crossing-fails \
                        check-spares check-spares-fails check-handoff check-handoff-fails
 SIGNOFF_ECO_CHECKS  := eco-timing eco-check-cells eco-check-spares check-kept check-kept-fails check-views check-views-fails \
                        eco-scan-sim eco-check-handoff eco-check-handoff-fails

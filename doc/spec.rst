@@ -86,12 +86,22 @@ the only crossing between them is the register bridge.
 
 A ring access crosses into the core as a request toggle and comes back as an
 acknowledge toggle. Each toggle passes through a two-stage synchronizer. The
-address, write data and direction are held stable by the ring node from before
-the request toggles until the acknowledge returns, and the read data and
-status are held by the core half from before the acknowledge toggles until
-the next request, so they are sampled without synchronizers (a qualified
-crossing). The ring node starts a request only when its request toggle equals
-the synchronized acknowledge.
+address, write data and direction are held stable by the bridge's ring half
+from the cycle in which the request toggles until the acknowledge returns, and
+the read data and status are held by the core half from before the
+acknowledge toggles until the next request, so they are sampled without
+synchronizers (a qualified crossing). The ring node starts a request only when
+its request toggle equals the synchronized acknowledge.
+
+The ring node decodes an access into its request register ``ring_req``, which
+the ring reset clears, and into access registers that no reset touches. The
+request toggle is fed from ``ring_req`` alone, and the held access is loaded
+from the access registers in every cycle in which no access is outstanding,
+so the two are one decision. A ring reset in the cycle that sets ``ring_req``
+clears it before the toggle samples it, and one in the next cycle either
+passes the whole access or none of it. ``make check-reset-crossing`` searches
+the synthesized netlist for any other register of the bridge that samples
+logic which the ring reset clears.
 
 The toggles and their synchronized copies are reset only while both resets are
 asserted. A reset of one domain alone therefore leaves the handshake in step
@@ -257,11 +267,11 @@ and each lane holds two words in its write buffer before it lowers
 ``ring_node`` runs on ``ring_clk``. It delays the ring byte stream by exactly
 10 cycles, decrements the hop count, and for the selected node starts the
 access through ``reg_bridge`` and inserts the read data and status as the
-frame passes. A read request leaves after the address bytes (cycle 4) and
-a write request after the data bytes (cycle 8). The answer returns within
-about three core cycles plus three ring cycles, so the read data are ready
-before the first data byte leaves at cycle 14 and the write status before
-the status byte leaves at cycle 18.
+frame passes. A read request is decoded at the address bytes (cycle 4) and
+a write request at the status byte (cycle 8), and the request toggles one
+cycle later. The answer returns within about three core cycles plus four ring
+cycles, so the read data are ready before the first data byte leaves at cycle
+14 and the write status before the status byte leaves at cycle 18.
 
 ``reg_file`` holds the node table, the limits and the counters, and serves one
 access per request in the cycle after it arrives.

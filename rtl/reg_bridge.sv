@@ -72,11 +72,13 @@ module reg_bridge
   logic [31:0] hold_wdata;
   logic        hold_clk;
 
-  // The held access changes only when a request starts, and a request starts
-  // only while no access is outstanding.
+  // The held access follows the ring node's access registers while no access
+  // is outstanding, and stops with the request toggle. Its enable comes from
+  // registers outside the ring reset, so that only the request toggle samples
+  // the ring reset's logic.
   clock_gate u_hold_gate (
     .clk     (ring_clk),
-    .enable  (ring_req),
+    .enable  (!ring_busy),
     .test_en (scan_en),
     .gclk    (hold_clk)
   );

@@ -121,6 +121,8 @@ module ring_node
   logic launch_write;
   logic launch;
 
+  logic access_start;
+
   logic frame_selected;
   logic frame_write;
   logic frame_busy;
@@ -136,11 +138,7 @@ module ring_node
   assign launch_write = decode_complete && frame_selected && frame_write;
   assign launch       = launch_read || launch_write;
 
-  // At the status byte the address bytes of a write sit in stages 7 and 6.
-  assign ring_req   = launch && !ring_busy;
-  assign ring_write = frame_write;
-  assign ring_addr  = frame_write ? {stage_data[6], stage_data[7]} : {stage_data[1], stage_data[2]};
-  assign ring_wdata = {stage_data[2], stage_data[3], stage_data[4], stage_data[5]};
+  assign access_start = launch && !ring_busy;
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
@@ -162,11 +160,35 @@ module ring_node
         frame_busy <= 1'b1;
       end
 
-      if (ring_req) begin
+      if (access_start) begin
         frame_answered <= 1'b0;
       end else if (ring_ack) begin
         frame_answered <= 1'b1;
       end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Access registers
+  // --------------------------------------------------------------------------
+
+  // A ring reset must not split the request from the access that the bridge
+  // holds. The access registers are therefore left out of the ring reset and
+  // loaded in every cycle, the bridge takes them in the cycle in which
+  // ring_req is set, and ring_req alone decides whether the access is sent.
+  // A reset that cuts the request clears ring_req before the bridge sees it.
+  // At the status byte the address bytes of a write sit in stages 7 and 6.
+  always_ff @(posedge ring_clk) begin
+    ring_write <= frame_write;
+    ring_addr  <= frame_write ? {stage_data[6], stage_data[7]} : {stage_data[1], stage_data[2]};
+    ring_wdata <= {stage_data[2], stage_data[3], stage_data[4], stage_data[5]};
+  end
+
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      ring_req <= 1'b0;
+    end else begin
+      ring_req <= access_start;
     end
   end
 

@@ -45,7 +45,7 @@ reason = "request and acknowledge toggles of the register bridge, each through t
 [[crossing]]
 scheme = "qualified"
 from   = ["u_bridge.hold_write", "u_bridge.hold_addr", "u_bridge.hold_wdata"]
-reason = "the ring half holds the access from before the request toggles until the acknowledge returns"
+reason = "the ring half holds the access from the cycle in which the request toggles until the acknowledge returns"
 
 [[crossing]]
 scheme = "qualified"
