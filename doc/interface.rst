@@ -160,9 +160,11 @@ case of this list that applies:
 3. The matching entry has b0 + b1 = 0 (``TX_NO_LOADING``).
 4. The frame buffer has no free page for it, or its queue has no room for
    it (``TX_NO_BUFFER``). A queue holds one closed aggregate that waits to be
-   sent beside the aggregate that it fills. While a closed aggregate waits,
-   a frame that would close the aggregate being filled, or that arrives
-   after that aggregate has closed, needs a third aggregate and is dropped.
+   taken for sending (section 3.3) beside the aggregate that it fills.
+   Aggregates already taken do not count against this room. While a closed
+   aggregate waits, a frame that would close the aggregate being filled, or
+   that arrives after that aggregate has closed, needs a third aggregate and
+   is dropped.
 
 Any other frame is accepted (``TX_FRAMES``) and queued for the destination
 node (the index of the matching entry) and its class. The node table in force
@@ -180,23 +182,33 @@ padding. An accepted frame of length F adds 4 + 4 * ceil(F / 4) bytes.
 When a frame is accepted, its queue's open aggregate is first closed if the
 frame would take it past the byte limit. The frame then joins the open
 aggregate, or opens a new one. The aggregate is closed at once when it then
-holds the frame limit, or when it could not take even a 64-byte frame
-(A + 68 above the byte limit). An open aggregate is also closed when:
+holds the frame limit, when it could not take even a 64-byte frame
+(A + 68 above the byte limit), or when the hold time is 0. An open aggregate
+is also closed when:
 
 * it has been open for the hold time, which is read when the aggregate opens
-  and counted in units of 16 cycles, so an aggregate with ``HOLD_TIME`` = H
-  stays open between 16 H - 15 and 16 H cycles, or
+  and counted in units of 16 cycles, or
 * the free pages of the frame buffer fall below 24, in which case the
   aggregate that was opened first among the open ones is closed, one each
   cycle while the condition holds.
 
-One divider counts the 16-cycle units for all queues, so two aggregates that
-open in the same unit with the same hold time close in the same unit.
+With ``HOLD_TIME`` = H, and cycles counted from the last beat of the frame
+that opened the aggregate, the hold time closes it after every frame whose
+last beat comes up to 16 H - 11 cycles later, and before every frame whose
+last beat comes 16 H + 5 or more cycles later. Between the two, the phase of
+the 16-cycle units decides. One divider counts them for all queues, so two
+aggregates that open in the same unit with the same hold time close in the
+same unit. The later figure holds while no other aggregate is due to close,
+because closes are made one a cycle.
 
-Closed aggregates are sent one at a time. High-class aggregates go before any
-low-class one. Within a class, nodes are served round robin, and each queue
-sends its aggregates in the order they closed. Frames keep their order within
-a queue.
+Closed aggregates are taken for sending one at a time, in the scheduler's
+order. High-class aggregates are taken before any low-class one. Within a
+class, nodes are served round robin, and each queue gives up its aggregates
+in the order they closed. Besides the aggregates whose fragments have
+started, up to three taken aggregates wait (in the scheduler's output
+register, the split and the page walk), and all are sent in the order they
+were taken. These rules therefore decide only which of the aggregates not
+yet taken is taken next. Frames keep their order within a queue.
 
 3.4 Aggregate and fragment format
 ---------------------------------
@@ -238,6 +250,10 @@ Bits    Field      Meaning
                    the split falls between frames
 ======= ========== ===================================================
 
+A split between a sub-header and the first byte of its frame cuts that
+frame, both for ``pad`` and for ``first`` of channel 1. Both fragments of a
+pair carry the same ``pad``.
+
 The header words are followed by ``length`` payload words, then by any fill
 words (value 0). ``bbN_tx_last`` marks the last word of the fragment.
 
@@ -245,7 +261,7 @@ words (value 0). ``bbN_tx_last`` marks the last word of the fragment.
 ---------
 
 Let b0 and b1 be the destination's bytes per OFDM symbol on channels 0 and 1,
-read from the node table when the aggregate is taken for sending.
+read from the node table when the aggregate enters the split (section 3.3).
 
 * When b0 and b1 are both non-zero, the aggregate is sent as two fragments at
   once, channel 0 carrying words 0 to L0/4 - 1 (offset 0) and channel 1 the
@@ -264,11 +280,15 @@ range, L0 is the largest multiple of 4 below it.
 A fragment of L payload bytes occupies W = 8 + L bytes of its channel, and
 ends in symbol ceil(W / b). Let S' be the later of the two end symbols. The
 fragment that ends earlier is followed by the fewest fill words that make it
-end in symbol S' as well, so both fragments of an aggregate end on the same
-symbol.
+end in symbol S' or later. Where its channel carries 4 bytes or more a
+symbol, both fragments of the aggregate therefore end on the same symbol.
 
 The two fragments of an aggregate start together, once both channels have
 finished the previous aggregate.
+
+An aggregate is counted in ``TX_AGGREGATES`` when its fragments start, 2
+cycles before their first header words are offered on ``bbN_tx`` at the
+earliest.
 
 3.6 Sequence numbers
 --------------------
@@ -431,7 +451,8 @@ in one cycle                          sees the window before the release.
 Register write and a frame that uses  The frame uses the table as it stands
 the entry                             at its last beat.
 Loading change and a queued aggregate The split uses the loadings at the
-                                      time the aggregate is taken.
+                                      time the aggregate enters it
+                                      (section 3.5).
 Counter read and an event in the      The read returns the value before the
 same cycle                            event.
 Counter clear and an event in the     The clear wins. The counter reads 0
@@ -517,8 +538,8 @@ ID and STATUS in revision B (section 7.1). AGG_LIMITS reads
 back as written, and the clamping below applies to its use. A byte limit below
 68 acts as 68 and
 one above 2,048 as 2,048. A frame limit of 0 acts as 1, and one above 31 as
-31. A hold time of 0 closes each aggregate in the cycle after it opens. A
-write to any word of entry i restarts the sequence of node i (section 3.6).
+31. A write to any word of entry i restarts the sequence of node i
+(section 3.6).
 
 The free transmit page count in STATUS reads 256 when the transmit path is
 idle, and the receive page counts read 64.
@@ -534,7 +555,7 @@ k     Name              Counts
 2     TX_NO_LOADING     frames dropped, entry has b0 + b1 = 0
 3     TX_NO_BUFFER      frames dropped, no page or no aggregate slot
 4     TX_BAD_LENGTH     frames dropped for their length
-5     TX_AGGREGATES     aggregates sent
+5     TX_AGGREGATES     aggregates started (section 3.5)
 6     RX_FRAGMENTS      fragments accepted
 7     RX_REJECTED       fragments rejected (duplicate, late, out of
                         window)
