@@ -315,9 +315,14 @@ for frames of 64 to 1,518 bytes.
 
 For each source node the receiver keeps a window of 8 sequence numbers that
 starts at its base. A window is unsynchronized after a core reset. Each
-fragment is checked against the window of its ``src`` in the cycle its second
-header word arrives. With ahead = (seq - base) modulo 4,096, the first rule of
-this list that applies decides:
+fragment is checked against the window of its ``src`` when its lane takes its
+second header word. That is in the cycle after the word moves on ``bbN_rx``,
+or later while the lane is still storing the previous fragment, because the
+words then wait in the lane's two-word buffer (section 5). Checks of one
+source are applied in the order they are made, channel 0 first within a
+cycle, and each sees the result of those before it. With
+ahead = (seq - base) modulo 4,096, the first rule of this list that applies
+decides:
 
 1. An unsynchronized window takes the fragment's sequence number as its base,
    and the fragment is accepted.
@@ -329,7 +334,11 @@ this list that applies decides:
 4. A fragment with ``restart`` set, or any fragment while the window holds
    nothing, re-bases the window to its sequence number and is accepted.
    Every fragment held in the old window is discarded first, and the check
-   waits (``bbN_rx_ready`` low) until they are.
+   waits (``bbN_rx_ready`` low) until they are. A fragment of the same
+   source whose second header word reaches the other lane while the
+   re-basing fragment waits is checked before or after it, and the order
+   between them is free. One checked before it sees the old window, and if
+   accepted there it is discarded with that window.
 5. With ahead below 16 while the aggregate at the base is complete, the
    check waits (``bbN_rx_ready`` low) and is made again once the base has
    advanced.
@@ -343,19 +352,20 @@ the sender's next fragments without loss. The wait ends because a complete
 base aggregate is always released while ``m_axis_tready`` is high.
 
 A rejected fragment is consumed without storing it and counted in
-``RX_REJECTED``. Accepted fragments are counted in ``RX_FRAGMENTS``.
+``RX_REJECTED``. Accepted fragments are counted in ``RX_FRAGMENTS``. A
+fragment that ends with its first header word is discarded unchecked and is
+not counted.
 
-When channel 0 and channel 1 check fragments of one source in the same cycle,
-channel 0's check is applied first and channel 1's sees its result. A
-fragment whose ``src`` is at or above NODES is rejected.
+A fragment whose ``src`` is at or above NODES is rejected. The receiver does
+not check ``dst`` or ``prio``.
 
 The rules hold under these conditions on the link, which the bonded-link
 ordering models of the design specification assume:
 
 * Each channel delivers a source's fragments in the order they were sent.
 * A fragment is delivered or lost before its sender has sent 8 more
-  aggregates to the same node, and a sender does not run more than 8
-  aggregates ahead of the oldest one that the receiver still waits for.
+  aggregates to the same node, and a sender runs fewer than 8 aggregates
+  ahead of the oldest one that the receiver still waits for.
 * A sender restarts its sequence only when nothing of the old sequence can
   still arrive. For this block as a sender, a node table entry is rewritten
   only after traffic to that node has stopped for the link delay plus eight
@@ -377,7 +387,8 @@ When the base aggregate is incomplete while any fragment of that source is
 held, a timer runs. After ``REORDER_TIME`` x 16 to (``REORDER_TIME`` + 1) x 16
 cycles, the base aggregate is skipped: whatever part of it is held is discarded, the base advances by one
 and ``RX_TIMEOUTS`` is incremented. The timer restarts whenever the base
-advances.
+advances. A value written to ``REORDER_TIME`` applies from the timer's next
+start.
 
 4.3 Frames out
 --------------
@@ -391,9 +402,10 @@ removed, in the byte layout of section 3.1, FCS included.
 Every frame's FCS (IEEE 802.3 CRC-32) is checked, including frames cut by the
 split. A frame whose FCS fails is dropped without sending a beat of it and is
 counted in ``RX_BAD_FCS``. Frames sent are counted in ``RX_FRAMES``, and
-released aggregates in ``RX_AGGREGATES``. A sub-header whose length is below
-64, above 1,522 or past the end of the aggregate ends the aggregate: the rest
-is discarded and counted once in ``RX_BAD_FCS``.
+released aggregates in ``RX_AGGREGATES``. Bits 31:11 of a sub-header are
+ignored. A sub-header whose length is below 64, above 1,522 or past the end
+of the aggregate ends the aggregate: the rest is discarded and counted once
+in ``RX_BAD_FCS``.
 
 A fragment whose ``bbN_rx_last`` comes before the last payload word that its
 header announces is cut. It is checked and stored like any other fragment,
