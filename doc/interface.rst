@@ -474,10 +474,11 @@ same cycle                            and the event is not counted.
 6 Register ring
 ===============
 
-Nodes on the ring pass bytes from ``ring_in`` to ``ring_out``, each byte
-leaving exactly 10 ``ring_clk`` cycles after it entered. A ring frame is 9
-bytes on consecutive cycles with ``ring_in_valid`` high, and frames are
-separated by at least one cycle with it low.
+Nodes on the ring pass bytes from ``ring_in`` to ``ring_out``. A byte that a
+node samples on ``ring_in`` at a rising edge of ``ring_clk`` is sampled by the
+next node 10 rising edges later. A ring frame is 9 bytes on consecutive
+cycles with ``ring_in_valid`` high, and frames are separated by at least one
+cycle with it low.
 
 ===== ============ ===================================================
 Byte  Field        Meaning
@@ -485,7 +486,8 @@ Byte  Field        Meaning
 0     hop          0 selects this node. Every node passes hop - 1.
 1     command      bit 0 is 1 for a write, 0 for a read. Passed as is.
 2, 3  address      register word address, low byte first
-4..7  data         write data, or read data on the way back
+4..7  data         write data, or read data on the way back, low
+                   byte first
 8     status       0x00 done, 0x01 error, 0x02 busy. Left as sent by
                    every node but the selected one.
 ===== ============ ===================================================
@@ -540,7 +542,7 @@ Address         Name         Type  Reset        Fields
                                                 valid
 0x0042 + 4i     NODE_LOADING RW    0x0          [9:0] b0, [25:16] b1
 0x0043 + 4i     reserved     RO    0x0
-0x0100 + k      COUNT_k      RC    0x0          event counter k
+0x0100 + k      COUNT_k      WC    0x0          event counter k
 =============== ============ ===== ============ =================================
 
 Entries exist for i = 0 to NODES - 1. Writes to ID, STATUS and the reserved
@@ -556,8 +558,9 @@ one above 2,048 as 2,048. A frame limit of 0 acts as 1, and one above 31 as
 The free transmit page count in STATUS reads 256 when the transmit path is
 idle, and the receive page counts read 64.
 
-Counters are 32 bits and wrap. A write of any value to a counter clears it.
-The counters are listed in the table below.
+Counters (type WC) are 32 bits and wrap. A read leaves a counter unchanged,
+and a write of any value clears it. The counters are listed in the table
+below.
 
 ===== ================= ==============================================
 k     Name              Counts
