@@ -177,10 +177,11 @@ Register ring       0 to 16 ns    0 to 16 ns
 Scan, shift mode    0 to 10 ns    0 to 10 ns
 =================== ============= =============
 
-The resets ``rst_n`` and ``ring_rst_n`` are bounded inside the block by one
-core period (8.333 ns) with ``set_max_delay -ignore_clock_latency``, which a
-timing model cannot hold. Chip assembly must apply that bound again at the
-top, from the reset source to the block's pins.
+Each reset is bounded inside the block by one period of its own clock with
+``set_max_delay -ignore_clock_latency``, ``rst_n`` by 8.333 ns and
+``ring_rst_n`` by 40 ns (both by 50 ns in scan shift). A timing model cannot
+hold such a bound. Chip assembly must apply it again at the top, from the
+reset source to the block's pins.
 
 6 Resets
 ========
@@ -209,6 +210,11 @@ alone            ring frame in flight is lost. Traffic, tables, limits and
                  counters are untouched, and no later access is repeated or
                  lost.
 ================ ================================================================
+
+At power-up ``rst_n`` and ``ring_rst_n`` must be asserted together,
+overlapping, before either is released. The port framing flags and the
+toggles of the register bridge are reset only while both are asserted
+(interface specification, section 2.2).
 
 The neighbours are expected to keep their streams going through a core reset
 of this block alone, as valid/ready sources do.

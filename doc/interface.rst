@@ -100,8 +100,11 @@ to the core completes in the core, but its status and read data are lost with
 the frame. Neither reset alone can repeat or lose a later access.
 
 Each stream port keeps a flag, outside the core reset, that tells whether
-the last word it moved ended a frame or fragment. The flags are reset only
-while ``rst_n`` and ``ring_rst_n`` are both asserted. After a core reset a
+the last word it moved ended a frame or fragment. The flags, and the
+handshake that passes ring accesses to the core, are reset only while
+``rst_n`` and ``ring_rst_n`` are both asserted. At power-up the two resets
+must therefore be asserted together, overlapping, before either is
+released. After a core reset a
 packet cut by it is finished as follows, before any other transfer on that
 port:
 
