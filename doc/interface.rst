@@ -100,8 +100,11 @@ to the core completes in the core, but its status and read data are lost with
 the frame. Neither reset alone can repeat or lose a later access.
 
 Each stream port keeps a flag, outside the core reset, that tells whether
-the last word it moved ended a frame or fragment. The flags are reset only
-while ``rst_n`` and ``ring_rst_n`` are both asserted. After a core reset a
+the last word it moved ended a frame or fragment. The flags, and the
+handshake that passes ring accesses to the core, are reset only while
+``rst_n`` and ``ring_rst_n`` are both asserted. At power-up the two resets
+must therefore be asserted together, overlapping, before either is
+released. After a core reset a
 packet cut by it is finished as follows, before any other transfer on that
 port:
 
@@ -160,9 +163,11 @@ case of this list that applies:
 3. The matching entry has b0 + b1 = 0 (``TX_NO_LOADING``).
 4. The frame buffer has no free page for it, or its queue has no room for
    it (``TX_NO_BUFFER``). A queue holds one closed aggregate that waits to be
-   sent beside the aggregate that it fills. While a closed aggregate waits,
-   a frame that would close the aggregate being filled, or that arrives
-   after that aggregate has closed, needs a third aggregate and is dropped.
+   taken for sending (section 3.3) beside the aggregate that it fills.
+   Aggregates already taken do not count against this room. While a closed
+   aggregate waits, a frame that would close the aggregate being filled, or
+   that arrives after that aggregate has closed, needs a third aggregate and
+   is dropped.
 
 Any other frame is accepted (``TX_FRAMES``) and queued for the destination
 node (the index of the matching entry) and its class. The node table in force
@@ -180,23 +185,33 @@ padding. An accepted frame of length F adds 4 + 4 * ceil(F / 4) bytes.
 When a frame is accepted, its queue's open aggregate is first closed if the
 frame would take it past the byte limit. The frame then joins the open
 aggregate, or opens a new one. The aggregate is closed at once when it then
-holds the frame limit, or when it could not take even a 64-byte frame
-(A + 68 above the byte limit). An open aggregate is also closed when:
+holds the frame limit, when it could not take even a 64-byte frame
+(A + 68 above the byte limit), or when the hold time is 0. An open aggregate
+is also closed when:
 
 * it has been open for the hold time, which is read when the aggregate opens
-  and counted in units of 16 cycles, so an aggregate with ``HOLD_TIME`` = H
-  stays open between 16 H - 15 and 16 H cycles, or
+  and counted in units of 16 cycles, or
 * the free pages of the frame buffer fall below 24, in which case the
   aggregate that was opened first among the open ones is closed, one each
   cycle while the condition holds.
 
-One divider counts the 16-cycle units for all queues, so two aggregates that
-open in the same unit with the same hold time close in the same unit.
+With ``HOLD_TIME`` = H, and cycles counted from the last beat of the frame
+that opened the aggregate, the hold time closes it after every frame whose
+last beat comes up to 16 H - 11 cycles later, and before every frame whose
+last beat comes 16 H + 5 or more cycles later. Between the two, the phase of
+the 16-cycle units decides. One divider counts them for all queues, so two
+aggregates that open in the same unit with the same hold time close in the
+same unit. The later figure holds while no other aggregate is due to close,
+because closes are made one a cycle.
 
-Closed aggregates are sent one at a time. High-class aggregates go before any
-low-class one. Within a class, nodes are served round robin, and each queue
-sends its aggregates in the order they closed. Frames keep their order within
-a queue.
+Closed aggregates are taken for sending one at a time, in the scheduler's
+order. High-class aggregates are taken before any low-class one. Within a
+class, nodes are served round robin, and each queue gives up its aggregates
+in the order they closed. Besides the aggregates whose fragments have
+started, up to three taken aggregates wait (in the scheduler's output
+register, the split and the page walk), and all are sent in the order they
+were taken. These rules therefore decide only which of the aggregates not
+yet taken is taken next. Frames keep their order within a queue.
 
 3.4 Aggregate and fragment format
 ---------------------------------
@@ -238,6 +253,10 @@ Bits    Field      Meaning
                    the split falls between frames
 ======= ========== ===================================================
 
+A split between a sub-header and the first byte of its frame cuts that
+frame, both for ``pad`` and for ``first`` of channel 1. Both fragments of a
+pair carry the same ``pad``.
+
 The header words are followed by ``length`` payload words, then by any fill
 words (value 0). ``bbN_tx_last`` marks the last word of the fragment.
 
@@ -245,7 +264,7 @@ words (value 0). ``bbN_tx_last`` marks the last word of the fragment.
 ---------
 
 Let b0 and b1 be the destination's bytes per OFDM symbol on channels 0 and 1,
-read from the node table when the aggregate is taken for sending.
+read from the node table when the aggregate enters the split (section 3.3).
 
 * When b0 and b1 are both non-zero, the aggregate is sent as two fragments at
   once, channel 0 carrying words 0 to L0/4 - 1 (offset 0) and channel 1 the
@@ -264,11 +283,15 @@ range, L0 is the largest multiple of 4 below it.
 A fragment of L payload bytes occupies W = 8 + L bytes of its channel, and
 ends in symbol ceil(W / b). Let S' be the later of the two end symbols. The
 fragment that ends earlier is followed by the fewest fill words that make it
-end in symbol S' as well, so both fragments of an aggregate end on the same
-symbol.
+end in symbol S' or later. Where its channel carries 4 bytes or more a
+symbol, both fragments of the aggregate therefore end on the same symbol.
 
 The two fragments of an aggregate start together, once both channels have
 finished the previous aggregate.
+
+An aggregate is counted in ``TX_AGGREGATES`` when its fragments start, 2
+cycles before their first header words are offered on ``bbN_tx`` at the
+earliest.
 
 3.6 Sequence numbers
 --------------------
@@ -295,9 +318,14 @@ for frames of 64 to 1,518 bytes.
 
 For each source node the receiver keeps a window of 8 sequence numbers that
 starts at its base. A window is unsynchronized after a core reset. Each
-fragment is checked against the window of its ``src`` in the cycle its second
-header word arrives. With ahead = (seq - base) modulo 4,096, the first rule of
-this list that applies decides:
+fragment is checked against the window of its ``src`` when its lane takes its
+second header word. That is in the cycle after the word moves on ``bbN_rx``,
+or later while the lane is still storing the previous fragment, because the
+words then wait in the lane's two-word buffer (section 5). Checks of one
+source are applied in the order they are made, channel 0 first within a
+cycle, and each sees the result of those before it. With
+ahead = (seq - base) modulo 4,096, the first rule of this list that applies
+decides:
 
 1. An unsynchronized window takes the fragment's sequence number as its base,
    and the fragment is accepted.
@@ -309,7 +337,11 @@ this list that applies decides:
 4. A fragment with ``restart`` set, or any fragment while the window holds
    nothing, re-bases the window to its sequence number and is accepted.
    Every fragment held in the old window is discarded first, and the check
-   waits (``bbN_rx_ready`` low) until they are.
+   waits (``bbN_rx_ready`` low) until they are. A fragment of the same
+   source whose second header word reaches the other lane while the
+   re-basing fragment waits is checked before or after it, and the order
+   between them is free. One checked before it sees the old window, and if
+   accepted there it is discarded with that window.
 5. With ahead below 16 while the aggregate at the base is complete, the
    check waits (``bbN_rx_ready`` low) and is made again once the base has
    advanced.
@@ -323,19 +355,20 @@ the sender's next fragments without loss. The wait ends because a complete
 base aggregate is always released while ``m_axis_tready`` is high.
 
 A rejected fragment is consumed without storing it and counted in
-``RX_REJECTED``. Accepted fragments are counted in ``RX_FRAGMENTS``.
+``RX_REJECTED``. Accepted fragments are counted in ``RX_FRAGMENTS``. A
+fragment that ends with its first header word is discarded unchecked and is
+not counted.
 
-When channel 0 and channel 1 check fragments of one source in the same cycle,
-channel 0's check is applied first and channel 1's sees its result. A
-fragment whose ``src`` is at or above NODES is rejected.
+A fragment whose ``src`` is at or above NODES is rejected. The receiver does
+not check ``dst`` or ``prio``.
 
 The rules hold under these conditions on the link, which the bonded-link
 ordering models of the design specification assume:
 
 * Each channel delivers a source's fragments in the order they were sent.
 * A fragment is delivered or lost before its sender has sent 8 more
-  aggregates to the same node, and a sender does not run more than 8
-  aggregates ahead of the oldest one that the receiver still waits for.
+  aggregates to the same node, and a sender runs fewer than 8 aggregates
+  ahead of the oldest one that the receiver still waits for.
 * A sender restarts its sequence only when nothing of the old sequence can
   still arrive. For this block as a sender, a node table entry is rewritten
   only after traffic to that node has stopped for the link delay plus eight
@@ -357,7 +390,8 @@ When the base aggregate is incomplete while any fragment of that source is
 held, a timer runs. After ``REORDER_TIME`` x 16 to (``REORDER_TIME`` + 1) x 16
 cycles, the base aggregate is skipped: whatever part of it is held is discarded, the base advances by one
 and ``RX_TIMEOUTS`` is incremented. The timer restarts whenever the base
-advances.
+advances. A value written to ``REORDER_TIME`` applies from the timer's next
+start.
 
 4.3 Frames out
 --------------
@@ -371,9 +405,10 @@ removed, in the byte layout of section 3.1, FCS included.
 Every frame's FCS (IEEE 802.3 CRC-32) is checked, including frames cut by the
 split. A frame whose FCS fails is dropped without sending a beat of it and is
 counted in ``RX_BAD_FCS``. Frames sent are counted in ``RX_FRAMES``, and
-released aggregates in ``RX_AGGREGATES``. A sub-header whose length is below
-64, above 1,522 or past the end of the aggregate ends the aggregate: the rest
-is discarded and counted once in ``RX_BAD_FCS``.
+released aggregates in ``RX_AGGREGATES``. Bits 31:11 of a sub-header are
+ignored. A sub-header whose length is below 64, above 1,522 or past the end
+of the aggregate ends the aggregate: the rest is discarded and counted once
+in ``RX_BAD_FCS``.
 
 A fragment whose ``bbN_rx_last`` comes before the last payload word that its
 header announces is cut. It is checked and stored like any other fragment,
@@ -431,7 +466,8 @@ in one cycle                          sees the window before the release.
 Register write and a frame that uses  The frame uses the table as it stands
 the entry                             at its last beat.
 Loading change and a queued aggregate The split uses the loadings at the
-                                      time the aggregate is taken.
+                                      time the aggregate enters it
+                                      (section 3.5).
 Counter read and an event in the      The read returns the value before the
 same cycle                            event.
 Counter clear and an event in the     The clear wins. The counter reads 0
@@ -441,10 +477,11 @@ same cycle                            and the event is not counted.
 6 Register ring
 ===============
 
-Nodes on the ring pass bytes from ``ring_in`` to ``ring_out``, each byte
-leaving exactly 10 ``ring_clk`` cycles after it entered. A ring frame is 9
-bytes on consecutive cycles with ``ring_in_valid`` high, and frames are
-separated by at least one cycle with it low.
+Nodes on the ring pass bytes from ``ring_in`` to ``ring_out``. A byte that a
+node samples on ``ring_in`` at a rising edge of ``ring_clk`` is sampled by the
+next node 10 rising edges later. A ring frame is 9 bytes on consecutive
+cycles with ``ring_in_valid`` high, and frames are separated by at least one
+cycle with it low.
 
 ===== ============ ===================================================
 Byte  Field        Meaning
@@ -452,7 +489,8 @@ Byte  Field        Meaning
 0     hop          0 selects this node. Every node passes hop - 1.
 1     command      bit 0 is 1 for a write, 0 for a read. Passed as is.
 2, 3  address      register word address, low byte first
-4..7  data         write data, or read data on the way back
+4..7  data         write data, or read data on the way back, low
+                   byte first
 8     status       0x00 done, 0x01 error, 0x02 busy. Left as sent by
                    every node but the selected one.
 ===== ============ ===================================================
@@ -507,7 +545,7 @@ Address         Name         Type  Reset        Fields
                                                 valid
 0x0042 + 4i     NODE_LOADING RW    0x0          [9:0] b0, [25:16] b1
 0x0043 + 4i     reserved     RO    0x0
-0x0100 + k      COUNT_k      RC    0x0          event counter k
+0x0100 + k      COUNT_k      WC    0x0          event counter k
 =============== ============ ===== ============ =================================
 
 Entries exist for i = 0 to NODES - 1. Writes to ID, STATUS and the reserved
@@ -517,14 +555,15 @@ ID and STATUS in revision B (section 7.1). AGG_LIMITS reads
 back as written, and the clamping below applies to its use. A byte limit below
 68 acts as 68 and
 one above 2,048 as 2,048. A frame limit of 0 acts as 1, and one above 31 as
-31. A hold time of 0 closes each aggregate in the cycle after it opens. A
-write to any word of entry i restarts the sequence of node i (section 3.6).
+31. A write to any word of entry i restarts the sequence of node i
+(section 3.6).
 
 The free transmit page count in STATUS reads 256 when the transmit path is
 idle, and the receive page counts read 64.
 
-Counters are 32 bits and wrap. A write of any value to a counter clears it.
-The counters are listed in the table below.
+Counters (type WC) are 32 bits and wrap. A read leaves a counter unchanged,
+and a write of any value clears it. The counters are listed in the table
+below.
 
 ===== ================= ==============================================
 k     Name              Counts
@@ -534,7 +573,7 @@ k     Name              Counts
 2     TX_NO_LOADING     frames dropped, entry has b0 + b1 = 0
 3     TX_NO_BUFFER      frames dropped, no page or no aggregate slot
 4     TX_BAD_LENGTH     frames dropped for their length
-5     TX_AGGREGATES     aggregates sent
+5     TX_AGGREGATES     aggregates started (section 3.5)
 6     RX_FRAGMENTS      fragments accepted
 7     RX_REJECTED       fragments rejected (duplicate, late, out of
                         window)
