@@ -213,10 +213,11 @@ Cycles 5 and 6 are spare for a second transport stage or a skid.
 Each channel stores its fragments in its own 512x64 bank (``rx_bank0``,
 ``rx_bank1``) of 64 pages of 64 bytes, with page links and the free map in
 flops. The fragment records (first page, stored length, first sub-header
-position, padding count and the cut flag) are kept in the 256x32 two-port macro ``rx_desc`` at
-address {source, slot, channel}, which covers 16 sources, 8 slots and 2
-channels exactly. Channel 0 writes on port A and channel 1 on port B, and the
-release path reads on a port that is idle in that cycle.
+position, padding count, the cut flag and an offset 0 flag) are kept in the
+256x32 two-port macro ``rx_desc`` at address {source, slot, channel}, which
+covers 16 sources, 8 slots and 2 channels exactly. Channel 0 writes on port A
+and channel 1 on port B, and the release path reads on a port that is idle in
+that cycle.
 
 4.2 Units
 ---------
@@ -238,8 +239,10 @@ a missing fragment after the reorder timeout.
 with x^(8n) modulo the CRC polynomial, one multiply a cycle from a table of 11
 constants (n is at most 1,522, which has 11 bits). ``rx_deaggregator`` reads
 the next aggregate's records and trailers and runs the join one aggregate
-ahead while the current aggregate streams. It strips sub-headers and padding
-and skips failed frames without sending a beat of them.
+ahead while the current aggregate streams. The fragment at offset 0 leads a
+pair, and channel 0 leads where both or neither are at offset 0. The
+deaggregator strips sub-headers and padding and skips failed frames without
+sending a beat of them.
 
 4.3 Bank bandwidth
 ------------------

@@ -114,7 +114,7 @@ module rx_deaggregator
   prep_state_t prep_state;
   logic [1:0]  prep_present;
   logic        prep_discard;
-  logic [28:0] record [2];
+  logic [29:0] record [2];
   logic        record_gclk;
   logic [1:0]  trailer_issued [2];
   logic [1:0]  trailer_arrived [2];
@@ -123,6 +123,9 @@ module rx_deaggregator
   logic [31:0] trailer_bitmap [2];
   logic [5:0]  trailer_count [2];
   logic [31:0] trailer_remainder [2];
+  logic        pair;
+  logic        lead;
+  logic        trail;
   logic        cut;
   logic        truncated;
   logic        truncated_event;
@@ -137,10 +140,17 @@ module rx_deaggregator
   assign record_read = (prep_state == PREP_RECORD);
 
   // Record fields: page [5:0], length [15:6], first [25:16], pad [27:26],
-  // fragment cut short [28]
-  assign cut        = (prep_present == 2'b11) && (record[1][25:16] != 10'd0);
-  assign tail_bytes = {record[1][24:16], 2'b00} - {9'd0, record[1][27:26]};
+  // fragment cut short [28], offset 0 [29]
   assign truncated  = (prep_present[0] && record[0][28]) || (prep_present[1] && record[1][28]);
+
+  // Head and tail by offset. Channel 0 leads a pair unless only channel 1
+  // holds offset 0.
+  assign pair  = (prep_present == 2'b11);
+  assign lead  = pair ? (record[1][29] & !record[0][29]) : prep_present[1];
+  assign trail = !lead;
+
+  assign cut        = pair && (record[trail][25:16] != 10'd0);
+  assign tail_bytes = {record[trail][24:16], 2'b00} - {9'd0, record[trail][27:26]};
 
   always_comb begin
     trailers_done = 1'b1;
@@ -251,8 +261,8 @@ module rx_deaggregator
   );
 
   always_ff @(posedge record_gclk) begin
-    record[0] <= record0_rdata[28:0];
-    record[1] <= record1_rdata[28:0];
+    record[0] <= record0_rdata[29:0];
+    record[1] <= record1_rdata[29:0];
   end
 
   // Trailer words: bitmap and count, then the cut frame's remainder
@@ -294,24 +304,24 @@ module rx_deaggregator
     .rst_n          (rst_n),
     .scan_en        (scan_en),
     .start          (join_start),
-    .head_remainder (trailer_remainder[0]),
-    .tail_remainder (trailer_remainder[1]),
+    .head_remainder (trailer_remainder[lead]),
+    .tail_remainder (trailer_remainder[trail]),
     .tail_bytes     (tail_bytes),
     .busy           (join_busy),
     .match          (join_match)
   );
 
-  // Verdicts in frame order: channel 0's whole frames, the cut frame, then
-  // channel 1's whole frames.
+  // Verdicts in frame order: the head's whole frames, the cut frame, then
+  // the tail's whole frames.
   logic [31:0] head_bitmap;
   logic [31:0] tail_bitmap;
   logic [5:0]  head_count;
   logic [31:0] verdicts;
   logic [10:0] total;
 
-  assign head_bitmap = prep_present[0] ? trailer_bitmap[0] : 32'd0;
-  assign tail_bitmap = prep_present[1] ? trailer_bitmap[1] : 32'd0;
-  assign head_count  = prep_present[0] ? trailer_count[0] : 6'd0;
+  assign head_bitmap = trailer_bitmap[lead];
+  assign tail_bitmap = pair ? trailer_bitmap[trail] : 32'd0;
+  assign head_count  = trailer_count[lead];
   assign verdicts    = head_bitmap
                      | ({31'd0, cut & join_match} << head_count)
                      | (tail_bitmap << ({1'b0, head_count} + {6'd0, cut}));
@@ -432,8 +442,8 @@ module rx_deaggregator
   );
 
   always_ff @(posedge take_gclk) begin
-    second_page <= record[1][5:0];
-    second_left <= record[1][15:6];
+    second_page <= record[trail][5:0];
+    second_left <= record[trail][15:6];
     if (!prep_discard) begin
       pending_total    <= total;
       pending_verdicts <= verdicts;
@@ -443,13 +453,13 @@ module rx_deaggregator
   always_ff @(posedge engine_gclk) begin
     if (take) begin
       re_discard <= prep_discard;
-      re_channel <= !prep_present[0];
-      re_page    <= prep_present[0] ? record[0][5:0] : record[1][5:0];
-      re_left    <= prep_present[0] ? record[0][15:6] : record[1][15:6];
+      re_channel <= lead;
+      re_page    <= record[lead][5:0];
+      re_left    <= record[lead][15:6];
       re_word    <= 3'd2;
-      re_second  <= (prep_present == 2'b11);
+      re_second  <= pair;
     end else if (re_end) begin
-      re_channel <= 1'b1;
+      re_channel <= !re_channel;
       re_page    <= second_page;
       re_left    <= second_left;
       re_word    <= 3'd2;

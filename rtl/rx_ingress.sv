@@ -326,6 +326,7 @@ module rx_ingress
   logic [11:0] header_seq;
   logic        header_restart;
   logic        header_single;
+  logic        header_lead;
   logic [9:0]  header_first;
   logic [1:0]  header_pad;
   logic [9:0]  length;
@@ -539,6 +540,7 @@ module rx_ingress
 
   always_ff @(posedge header1_gclk) begin
     if (consume) begin
+      header_lead  <= (in_data[H1_OFFSET_LSB +: 10] == 10'd0);
       header_first <= in_data[H1_FIRST_LSB +: 10];
       header_pad   <= in_data[H1_PAD_LSB +: 2];
       length       <= (length_field > 10'd512) ? 10'd512 : length_field;
@@ -837,7 +839,7 @@ module rx_ingress
   always_ff @(posedge record_gclk) begin
     if (record_load) begin
       record_addr <= {header_src, header_seq[2:0], CHANNEL};
-      record_data <= {3'd0, fragment_cut, header_pad, header_first, word_index, first_page};
+      record_data <= {2'd0, header_lead, fragment_cut, header_pad, header_first, word_index, first_page};
     end
     desc_addr <= record_read ? {record_key, CHANNEL} : record_addr;
     if (record_write) begin
