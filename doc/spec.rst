@@ -215,9 +215,11 @@ Each channel stores its fragments in its own 512x64 bank (``rx_bank0``,
 flops. The fragment records (first page, stored length, first sub-header
 position, padding count, the cut flag and an offset 0 flag) are kept in the
 256x32 two-port macro ``rx_desc`` at address {source, slot, channel}, which
-covers 16 sources, 8 slots and 2 channels exactly. Channel 0 writes on port A
-and channel 1 on port B, and the release path reads on a port that is idle in
-that cycle.
+covers 16 sources, 8 slots and 2 channels exactly. The record of a fragment
+at offset 0 holds, in place of its first sub-header position and padding
+count, the words and padding bytes that its last frame still owes past the
+fragment's end. Channel 0 writes on port A and channel 1 on port B, and the
+release path reads on a port that is idle in that cycle.
 
 4.2 Units
 ---------
@@ -225,9 +227,11 @@ that cycle.
 Each ``rx_ingress`` lane parses a fragment's header and hands it to
 ``rx_tracker``, which decides in the same cycle whether the payload is
 stored. An accepted payload is written into pages of the lane's bank, and the
-lane runs a CRC-32 over every frame wholly inside the fragment. At the
-fragment's end it appends a trailer of two 64-bit words, the frame verdict
-bitmap and the CRC remainder of the cut frame, and writes the record.
+lane runs a CRC-32 over every frame wholly inside the fragment. A fragment at
+offset 0 is parsed from a sub-header in its first word, whatever its first
+field says, and any other fragment from its first field. At the fragment's
+end the lane appends a trailer of two 64-bit words, the frame verdict bitmap
+and the CRC remainder of the cut frame, and writes the record.
 
 ``rx_tracker`` holds a window of 8 slots x 2 channels for each source in
 flops, and its check and window update take one cycle for each channel. This
@@ -243,6 +247,16 @@ ahead while the current aggregate streams. The fragment at offset 0 leads a
 pair, and channel 0 leads where both or neither are at offset 0. The
 deaggregator strips sub-headers and padding and skips failed frames without
 sending a beat of them.
+
+A lane's verdict holds only for a frame that the deaggregator parses between
+the same boundaries. The cut frame's verdict is therefore used only when the
+words and padding that the head owes equal the tail's first sub-header
+position and padding count, and the tail's verdicts only when the words owed
+equal that position. A head that is not at offset 0 and does not start with
+a sub-header gives no verdict at all. Frames without a verdict fail and are
+counted in ``RX_BAD_FCS``. This also fails a good frame of the tail that the
+parser reaches again after a damaged length, because the tail's verdicts are
+indexed by frame and not by position.
 
 4.3 Bank bandwidth
 ------------------

@@ -126,6 +126,10 @@ module rx_deaggregator
   logic        pair;
   logic        lead;
   logic        trail;
+  logic [9:0]  tail_first;
+  logic        start_ok;
+  logic        split_ok;
+  logic        cut_ok;
   logic        cut;
   logic        truncated;
   logic        truncated_event;
@@ -140,7 +144,9 @@ module rx_deaggregator
   assign record_read = (prep_state == PREP_RECORD);
 
   // Record fields: page [5:0], length [15:6], first [25:16], pad [27:26],
-  // fragment cut short [28], offset 0 [29]
+  // fragment cut short [28], offset 0 [29]. A fragment at offset 0 holds
+  // the words and padding that its last frame owes in place of first and
+  // pad, and starts with a sub-header.
   assign truncated  = (prep_present[0] && record[0][28]) || (prep_present[1] && record[1][28]);
 
   // Head and tail by offset. Channel 0 leads a pair unless only channel 1
@@ -149,8 +155,18 @@ module rx_deaggregator
   assign lead  = pair ? (record[1][29] & !record[0][29]) : prep_present[1];
   assign trail = !lead;
 
-  assign cut        = pair && (record[trail][25:16] != 10'd0);
-  assign tail_bytes = {record[trail][24:16], 2'b00} - {9'd0, record[trail][27:26]};
+  assign tail_first = record[trail][29] ? 10'd0 : record[trail][25:16];
+  assign cut        = pair && (tail_first != 10'd0);
+  assign tail_bytes = {tail_first[8:0], 2'b00} - {9'd0, record[trail][27:26]};
+
+  // A lane's verdicts hold only where its frame boundaries are the parser's.
+  // The parser starts at a sub-header in the head's word 0 and enters the
+  // tail where the head's last frame ends. A damaged length that moves the
+  // second point voids the cut frame's verdict, and those of the tail's
+  // frames unless the parser still enters the tail at its first sub-header.
+  assign start_ok = record[lead][29] || (record[lead][25:16] == 10'd0);
+  assign split_ok = record[lead][29] && (record[lead][25:16] == tail_first);
+  assign cut_ok   = split_ok && (record[lead][27:26] == record[trail][27:26]);
 
   always_comb begin
     trailers_done = 1'b1;
@@ -319,11 +335,11 @@ module rx_deaggregator
   logic [31:0] verdicts;
   logic [10:0] total;
 
-  assign head_bitmap = trailer_bitmap[lead];
-  assign tail_bitmap = pair ? trailer_bitmap[trail] : 32'd0;
+  assign head_bitmap = start_ok ? trailer_bitmap[lead] : 32'd0;
+  assign tail_bitmap = (pair && split_ok) ? trailer_bitmap[trail] : 32'd0;
   assign head_count  = trailer_count[lead];
   assign verdicts    = head_bitmap
-                     | ({31'd0, cut & join_match} << head_count)
+                     | ({31'd0, cut & cut_ok & join_match} << head_count)
                      | (tail_bitmap << ({1'b0, head_count} + {6'd0, cut}));
   assign total       = (prep_present[0] ? {1'b0, record[0][15:6]} : 11'd0)
                      + (prep_present[1] ? {1'b0, record[1][15:6]} : 11'd0);

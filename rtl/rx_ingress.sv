@@ -633,11 +633,16 @@ module rx_ingress
     end
   end
 
-  // Frame check over the payload
+  // Frame check over the payload. The fragment at offset 0 starts with a
+  // sub-header, as the parser reads it, whatever its first field says.
+  logic [9:0] start_first;
+
+  assign start_first = (in_data[H1_OFFSET_LSB +: 10] == 10'd0) ? 10'd0 : in_data[H1_FIRST_LSB +: 10];
+
   always_ff @(posedge step_gclk) begin
     if (state == HEADER1) begin
-      region           <= (in_data[H1_FIRST_LSB +: 10] != 10'd0) ? TAIL : SUBHEADER;
-      frame_left       <= in_data[H1_FIRST_LSB +: 10];
+      region           <= (start_first != 10'd0) ? TAIL : SUBHEADER;
+      frame_left       <= start_first;
       frame_tail_bytes <= ~in_data[H1_PAD_LSB +: 2];
       crc              <= 32'd0;
     end else if (state == PAYLOAD && consume) begin
@@ -826,6 +831,15 @@ module rx_ingress
 
   assign fragment_cut = word_index != length;
 
+  // The fragment at offset 0 records where its last frame ends, as the
+  // words and padding bytes that it still owes to the other fragment, in
+  // place of its first and pad fields.
+  logic [9:0] record_first;
+  logic [1:0] record_pad;
+
+  assign record_first = header_lead ? frame_left : header_first;
+  assign record_pad   = header_lead ? ~frame_tail_bytes : header_pad;
+
   // The record port address holds while the port is idle
   logic record_gclk;
 
@@ -839,7 +853,7 @@ module rx_ingress
   always_ff @(posedge record_gclk) begin
     if (record_load) begin
       record_addr <= {header_src, header_seq[2:0], CHANNEL};
-      record_data <= {2'd0, header_lead, fragment_cut, header_pad, header_first, word_index, first_page};
+      record_data <= {2'd0, header_lead, fragment_cut, record_pad, record_first, word_index, first_page};
     end
     desc_addr <= record_read ? {record_key, CHANNEL} : record_addr;
     if (record_write) begin
