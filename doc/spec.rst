@@ -167,7 +167,10 @@ either links the frame into its queue or frees all of its pages at once.
 ``tx_page_pool`` keeps the free map of the 256 pages and finds the first free
 page. ``tx_queues`` keeps one open aggregate for each of the 2 x ``NODES``
 queues. ``tx_packer`` applies the close rules and schedules the closed
-aggregates, high class first and round robin over nodes.
+aggregates, high class first and round robin over nodes. The hold time is
+read once for each aggregate, in the cycle that a frame opens it. The queues
+take the deadline from that value, and a value of 0 closes the aggregate at
+once. A frame that joins an open aggregate does not read it.
 
 ``tx_distributor`` walks a closed aggregate's page chain, computes the split,
 and reads the aggregate as two fragments at once, inserting the fragment

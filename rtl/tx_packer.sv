@@ -144,8 +144,7 @@ module tx_packer
   // An aggregate that no further frame can join is closed at once, as is
   // one that reaches the frame limit.
   assign seal_now = (frames_after >= cfg_frame_limit)
-                 || ((AGG_WORD_BITS+1)'(words_after) + (AGG_WORD_BITS+1)'(MIN_FRAME_WORDS) > (AGG_WORD_BITS+1)'(limit_words))
-                 || (cfg_hold_time == 16'd0);
+                 || ((AGG_WORD_BITS+1)'(words_after) + (AGG_WORD_BITS+1)'(MIN_FRAME_WORDS) > (AGG_WORD_BITS+1)'(limit_words));
 
   logic                     commit_valid;
   logic [Q_BITS-1:0]        commit_queue;
@@ -214,10 +213,16 @@ module tx_packer
   assign need_slot   = (live_open && !commit_fits) || live_sealed;
   assign accept      = !(need_slot && live_ready);
 
+  // A hold time of 0 closes the aggregate that the frame opens. It is read in
+  // the put, as the queues read the deadline, and not for a frame that joins.
+  logic hold_zero;
+
+  assign hold_zero = !joins && (cfg_hold_time == 16'd0);
+
   assign put_valid  = commit_valid && accept;
   assign put_queue  = commit_queue;
   assign put_join   = joins;
-  assign put_seal   = commit_seal;
+  assign put_seal   = commit_seal || hold_zero;
   assign put_first  = commit_first;
   assign put_last   = commit_last;
   assign put_words  = commit_words;
