@@ -179,6 +179,16 @@ four banks between the ingress writes and the two fragment readers. The two
 ``tx_channel_pipe`` units hold the output registers of ``bb0_tx`` and
 ``bb1_tx``.
 
+The two fragments of an aggregate start in the same cycle. Each reader places
+header word 0 in its output slots when it takes the job, and the word stops
+when it reaches their head. The distributor releases both channels in one
+cycle, once both channel pipes are empty and each channel that the aggregate
+uses has its header word 0 at the head (an unused channel must have empty
+slots). The release is taken from registers alone, so that no port's ready
+reaches the other channel. The channel that finishes the previous aggregate
+last therefore idles for at least one cycle before its header word 0. A
+reader also holds its first bank read of the fragment until the release.
+
 3.3 Split
 ---------
 
@@ -205,7 +215,9 @@ Cycle Stage                                          Place
 4     channel output register, ``bbN_tx_data``       channel pipe
 ===== ============================================== ====================
 
-Cycles 5 and 6 are spare for a second transport stage or a skid.
+Cycles 5 and 6 are spare for a second transport stage or a skid. The bound
+also holds for a channel that waits for the other at the start of an
+aggregate, because no frame word of the fragment is read before the release.
 
 4 Receive path
 ==============

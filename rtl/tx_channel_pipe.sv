@@ -13,6 +13,7 @@ module tx_channel_pipe (
   output logic        in_ready,
   input  logic [31:0] in_data,
   input  logic        in_last,
+  output logic        idle,
 
   // Baseband
   output logic [31:0] bb_tx_data,
@@ -125,6 +126,7 @@ module tx_channel_pipe (
   end
 
   assign in_ready    = !skid_valid && !resync;
+  assign idle        = !out_valid && !resync;
   assign bb_tx_data  = out_data;
   assign bb_tx_last  = out_last;
   assign bb_tx_valid = out_valid;

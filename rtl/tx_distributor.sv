@@ -50,6 +50,7 @@ module tx_distributor
   input  logic [1:0]          ch_ready,
   output logic [1:0][31:0]    ch_data,
   output logic [1:0]          ch_last,
+  input  logic [1:0]          ch_idle,
 
   // TX_AGGREGATES event
   output logic                agg_event
@@ -514,6 +515,10 @@ module tx_distributor
 
   logic [1:0]  reader_idle;
   logic [1:0]  reader_start;
+  logic [1:0]  first_waiting;
+  logic [1:0]  slots_empty;
+  logic [1:0]  start_wait;
+  logic        first_release;
   logic [11:0] header_seq;
   logic        header_restart;
   logic [3:0]  header_src;
@@ -536,6 +541,28 @@ module tx_distributor
   assign job_start     = (walk_state == W_DONE) && (&reader_idle)
                       && !(shared_needed && shared_wait[shared_alloc] != 2'b00);
   assign reader_start  = job_start ? job_channels : 2'b00;
+
+  // Both channels offer header word 0 in the same cycle, once every word of
+  // the previous aggregate has left its channel pipe. A channel that the
+  // aggregate does not use must be empty as well.
+  assign first_release = (start_wait != 2'b00) && (&ch_idle)
+                      && (&((start_wait & first_waiting) | (~start_wait & slots_empty)));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_wait <= 2'b00;
+    end else if (job_start) begin
+      start_wait <= job_channels;
+    end else if (first_release) begin
+      start_wait <= 2'b00;
+    end
+  end
+
+  // Every aggregate has a reader with two or more bank reads, and its second
+  // read waits for the first, which waits for the release. That reader stays
+  // busy until the release, so no job starts while one is held.
+  start_after_release : assert property (@(posedge clk) disable iff (!rst_n)
+    job_start |-> (start_wait == 2'b00));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -642,7 +669,10 @@ module tx_distributor
       .ch_valid         (ch_valid[n]),
       .ch_ready         (ch_ready[n]),
       .ch_data          (ch_data[n]),
-      .ch_last          (ch_last[n])
+      .ch_last          (ch_last[n]),
+      .first_waiting    (first_waiting[n]),
+      .slots_empty      (slots_empty[n]),
+      .first_release    (first_release)
     );
   end
 

@@ -53,7 +53,12 @@ module tx_fragment_reader (
   output logic        ch_valid,
   input  logic        ch_ready,
   output logic [31:0] ch_data,
-  output logic        ch_last
+  output logic        ch_last,
+
+  // Fragment start on both channels
+  output logic        first_waiting,
+  output logic        slots_empty,
+  input  logic        first_release
 );
 
   localparam logic [2:0] IDLE    = 3'd0;
@@ -246,6 +251,7 @@ module tx_fragment_reader (
   logic        literal_slot;
   logic        last_slot;
   logic        final_subheader;
+  logic        first_held;
   logic [2:0]  issue_id;
   logic [2:0]  return_id;
 
@@ -419,12 +425,17 @@ module tx_fragment_reader (
   logic [3:0] request_gap;
   logic [3:0] slots_since_read;
   logic [3:0] since_grant;
+  logic       request_held;
 
-  assign rd_valid = request_pending && (since_grant >= request_gap);
+  // A read placed behind a held header word 0 waits for the release. A read
+  // left over from the previous fragment must not, because the words ahead
+  // of header word 0 wait for its data.
+  assign rd_valid = request_pending && !request_held && (since_grant >= request_gap);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_pending  <= 1'b0;
+      request_held     <= 1'b0;
       issue_id         <= 3'd0;
       return_id        <= 3'd0;
       slots_since_read <= 4'd15;
@@ -435,6 +446,11 @@ module tx_fragment_reader (
         issue_id        <= issue_id + 3'd1;
       end else if (rd_ready) begin
         request_pending <= 1'b0;
+      end
+      if (first_release) begin
+        request_held <= 1'b0;
+      end else if (step_read) begin
+        request_held <= first_held;
       end
       if (step_read) begin
         slots_since_read <= 4'd1;
@@ -562,7 +578,7 @@ module tx_fragment_reader (
     endcase
   endfunction
 
-  assign ch_valid = slot_valid[slot_head] && slot_filled[slot_head];
+  assign ch_valid = slot_valid[slot_head] && slot_filled[slot_head] && (!first_waiting || first_release);
   assign ch_data  = slot_data[slot_head];
   assign ch_last  = slot_last[slot_head];
   assign slot_pop = ch_valid && ch_ready;
@@ -604,6 +620,30 @@ module tx_fragment_reader (
       slot_count <= slot_count + {3'd0, step} - {3'd0, slot_pop};
     end
   end
+
+  // Header word 0 waits at the slot head until the distributor releases both
+  // channels at once. The fragment's first bank read waits with it, because
+  // a word read ahead of the release could miss the 7-cycle read latency.
+  logic [2:0] first_slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_held <= 1'b0;
+    end else if (first_release) begin
+      first_held <= 1'b0;
+    end else if (step && phase == HEAD0) begin
+      first_held <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step && phase == HEAD0) begin
+      first_slot <= slot_end;
+    end
+  end
+
+  assign first_waiting = first_held && (slot_head == first_slot);
+  assign slots_empty   = (slot_count == 4'd0);
 
   // Slot attributes, one gate for each pair of slots
   for (genvar g = 0; g < SLOTS / 2; g++) begin : g_slot_pair

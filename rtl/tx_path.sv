@@ -394,6 +394,7 @@ module tx_path
   logic [1:0]       ch_ready;
   logic [1:0][31:0] ch_data;
   logic [1:0]       ch_last;
+  logic [1:0]       ch_idle;
 
   tx_distributor #(
     .NODES (NODES)
@@ -429,6 +430,7 @@ module tx_path
     .ch_ready         (ch_ready),
     .ch_data          (ch_data),
     .ch_last          (ch_last),
+    .ch_idle          (ch_idle),
     .agg_event        (tx_event[COUNT_TX_AGGREGATES])
   );
 
@@ -441,6 +443,7 @@ module tx_path
     .in_ready    (ch_ready[0]),
     .in_data     (ch_data[0]),
     .in_last     (ch_last[0]),
+    .idle        (ch_idle[0]),
     .bb_tx_data  (bb0_tx_data),
     .bb_tx_last  (bb0_tx_last),
     .bb_tx_valid (bb0_tx_valid),
@@ -456,6 +459,7 @@ module tx_path
     .in_ready    (ch_ready[1]),
     .in_data     (ch_data[1]),
     .in_last     (ch_last[1]),
+    .idle        (ch_idle[1]),
     .bb_tx_data  (bb1_tx_data),
     .bb_tx_last  (bb1_tx_last),
     .bb_tx_valid (bb1_tx_valid),
