@@ -719,6 +719,8 @@ package agg_model;
     longint    last_accepted;
     longint    start;
     longint    finish;
+    longint    offered [2];
+    longint    done [2];
   endclass
 
   class tx_model;
@@ -736,6 +738,8 @@ package agg_model;
     int        skipped;
     int        aggregates;
     bit        check_start_together;
+    bit        check_same_cycle;
+    longint    last_finish;
 
     function new(reg_model r);
       regs = r;
@@ -751,6 +755,7 @@ package agg_model;
       end
       waiting[0].delete();
       waiting[1].delete();
+      last_finish = -1;
       candidates = 0;
       no_match   = 0;
       no_loading = 0;
@@ -898,6 +903,22 @@ package agg_model;
           fail($sformatf("%s: single flag on a fragment pair", where));
         if (check_start_together && (p0.offered > p1.offered + 7 || p1.offered > p0.offered + 7))
           fail($sformatf("%s: fragments start at cycles %0d and %0d", where, p0.offered, p1.offered));
+      end
+
+      // A pair starts in one cycle, after every word of the aggregates before it
+      if (p0 != null && p1 != null && check_same_cycle) begin
+        if (p0.offered != p1.offered)
+          fail($sformatf("%s: header word 0 first offered at cycle %0d on bb0_tx and %0d on bb1_tx",
+                         where, p0.offered, p1.offered));
+        if (p0.offered <= last_finish || p1.offered <= last_finish)
+          fail($sformatf("%s: header word 0 offered at cycles %0d and %0d, the previous aggregate's last word moved at %0d",
+                         where, p0.offered, p1.offered, last_finish));
+      end
+      for (int c = 0; c < 2; c++) begin
+        r.offered[c] = (ps[c] != null) ? ps[c].offered : -1;
+        r.done[c]    = (ps[c] != null) ? ps[c].done : -1;
+        if (r.done[c] > last_finish)
+          last_finish = r.done[c];
       end
 
       node  = h.dst;
