@@ -3386,6 +3386,313 @@ module lingcod_agg_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Sub-header lengths that disagree with the split
+  // --------------------------------------------------------------------------
+
+  // Frames of the given lengths, with the sub-header of one frame set to a
+  // wrong length after the fragment headers are worked out. The word at which
+  // that length puts the next sub-header is given a length field of 0, so the
+  // rest of the aggregate ends as malformed whatever the frame bytes are.
+  function automatic aggregate wrong_length(int src, int lengths[$], int frame, int length);
+    eth_frame frames[$];
+    aggregate plain = new;
+    aggregate agg = new;
+    int       next;
+
+    foreach (lengths[i]) begin
+      frames.push_back(frame_to(node_mac(src), lengths[i], -1));
+      frames[i].source = src;
+      plain.add(frames[i]);
+    end
+    next = plain.sub_position[frame] + 1 + words_of(length);
+    foreach (frames[j]) begin
+      int at = 4 * (next - plain.sub_position[j] - 1);
+      if (at >= 0 && at + 2 <= frames[j].length() - 4) begin
+        frames[j].data[at] = 8'h00;
+        frames[j].data[at + 1] = 8'h00;
+        frames[j].seal();
+      end
+    end
+    foreach (frames[j])
+      agg.add(frames[j]);
+    if (next < agg.words.size() && agg.words[next][10:0] >= FRAME_MIN)
+      fail($sformatf("cut_length: the bench left a sub-header of %0d bytes at word %0d", agg.words[next][10:0], next));
+    agg.words[agg.sub_position[frame]] = length;
+    return agg;
+  endfunction
+
+  // No frame of the aggregate may leave, which the receive model checks on
+  // m_axis. The wrong length's own frame is counted in RX_BAD_FCS, and the
+  // malformed end once more unless the design counts both as one malformed end.
+  task automatic length_case(peer_node p, int lengths[$], int frame, int length, int o, string what);
+    aggregate  agg = wrong_length(p.src, lengths, frame, length);
+    fragment   f0;
+    fragment   f1;
+    bit [31:0] value;
+    longint    step [COUNTERS];
+
+    p.send_cut(agg, regs.node_id[3:0], 0, o, 0, 0, f0, f1);
+    case_start();
+    push_pair(f0, f1);
+    wait_quiet();
+    for (int k = COUNT_RX_FRAGMENTS; k < COUNTERS; k++) begin
+      reg_read(REG_COUNT_BASE + k, value);
+      step[k] = value - case_design[k];
+    end
+    if (step[COUNT_RX_FRAMES] != 0)
+      fail($sformatf("cut_length: %s: RX_FRAMES step %0d, expected 0", what, step[COUNT_RX_FRAMES]));
+    if (step[COUNT_RX_BAD_FCS] < 1 || step[COUNT_RX_BAD_FCS] > 2)
+      fail($sformatf("cut_length: %s: RX_BAD_FCS step %0d, expected 1 or 2", what, step[COUNT_RX_BAD_FCS]));
+    if (step[COUNT_RX_AGGREGATES] != 1)
+      fail($sformatf("cut_length: %s: RX_AGGREGATES step %0d, expected 1", what, step[COUNT_RX_AGGREGATES]));
+    if (step[COUNT_RX_FRAGMENTS] != 2)
+      fail($sformatf("cut_length: %s: RX_FRAGMENTS step %0d, expected 2", what, step[COUNT_RX_FRAGMENTS]));
+    expect_equal(model_count(COUNT_RX_BAD_FCS) - case_model[COUNT_RX_BAD_FCS], 2,
+                 $sformatf("cut_length: %s: RX_BAD_FCS step in the model", what));
+    expect_equal(model_count(COUNT_RX_FRAMES) - case_model[COUNT_RX_FRAMES], 0,
+                 $sformatf("cut_length: %s: RX_FRAMES step in the model", what));
+  endtask
+
+  task automatic test_cut_length();
+    peer_node  p = new(1, 200, 200, 200);
+    int        three[$] = '{100, 100, 100};
+    bit [31:0] value;
+
+    watchdog_cycles = 60000;
+    configure(3, 2048, 31, 4, 16'h0100);
+
+    // Source 1 synchronized
+    peer_send(p, peer_aggregate(2, p.src), 0);
+    wait_quiet();
+
+    // Three 100-byte frames at words 0, 26 and 52. Cut at word 9, the first
+    // frame's length ends before, after and well after channel 1's first.
+    length_case(p, three, 0, 92, 9, "length 92 for the 100-byte frame cut at word 9");
+    length_case(p, three, 0, 114, 9, "length 114 for the 100-byte frame cut at word 9");
+    length_case(p, three, 0, 186, 9, "length 186 for the 100-byte frame cut at word 9");
+
+    // The cut frame ending inside channel 0
+    length_case(p, three, 0, 64, 20, "length 64 for the 100-byte frame cut at word 20");
+
+    // A whole frame carried across a split between frames, and past a cut frame
+    length_case(p, three, 0, 114, 26, "length 114 for the 100-byte frame before a split at word 26");
+    length_case(p, three, 0, 186, 40, "length 186 for the 100-byte frame before the frame cut at word 40");
+
+    // Normal traffic afterwards
+    for (int i = 0; i < 4; i++)
+      peer_send(p, peer_aggregate(2, p.src), rnd.range(0, 1));
+    wait_quiet();
+
+    // The cases above judged RX_BAD_FCS with their own tolerance
+    reg_read(REG_COUNT_BASE + COUNT_RX_BAD_FCS, value);
+    count_base[COUNT_RX_BAD_FCS] = model_count(COUNT_RX_BAD_FCS) - value;
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Offset 0 on channel 1
+  // --------------------------------------------------------------------------
+
+  // Two 150-byte frames at words 0 and 39 of a 78-word aggregate, split at
+  // word k. The offset-0 fragment goes to bb1_rx and the rest to bb0_rx.
+  task automatic test_offset_order();
+    peer_node p = new(3, 900, 200, 200);
+    int       splits[$] = '{39, 20, 60, 1, 77};
+    longint   since;
+
+    watchdog_cycles = 60000;
+    configure(5, 2048, 31, 4, 16'h0100);
+
+    // Source 3 synchronized
+    peer_send(p, peer_aggregate(2, p.src), 0);
+    wait_quiet();
+
+    foreach (splits[i]) begin
+      aggregate agg = new;
+      fragment  head;
+      fragment  rest;
+      int       out_before;
+      string    what = $sformatf("offset_order: split at word %0d, offset 0 on bb1_rx", splits[i]);
+
+      repeat (2) begin
+        eth_frame f = frame_to(node_mac(3), 150, -1);
+        f.source = p.src;
+        agg.add(f);
+      end
+      p.send_cut(agg, regs.node_id[3:0], i % 2, splits[i], 0, 0, head, rest);
+      head.channel = 1;
+      rest.channel = 0;
+      case_start();
+      out_before = frames_out;
+      push_pair(rest, head);
+      wait_peers_idle();
+      since = cycle;
+      while (frames_out < out_before + 2 && cycle - since < 3000)
+        @(posedge clk);
+      if (frames_out != out_before + 2) begin
+        fail($sformatf("%s: %0d of its 2 frames left m_axis", what, frames_out - out_before));
+        rx.expected[p.src].delete();
+      end
+      wait_quiet();
+      case_expect(what, 1, 0, 2, 2);
+
+      // An aggregate in the usual order follows
+      peer_send(p, peer_aggregate(2, p.src), 0);
+      wait_quiet();
+    end
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Start of a fragment pair
+  // --------------------------------------------------------------------------
+
+  bit ready_pattern_on;
+
+  // Node 0 gets a channel 0 fragment of its two header words and a channel 1
+  // fragment of 1,791 words, node 1 an even pair right behind it
+  task automatic pair_behind_fill(string what);
+    int        marker = tx.seen.size();
+    agg_record found[$];
+
+    send_frame(frame_to(node_mac(0), 64, -1));
+    send_frame(frame_to(node_mac(1), 600, -1));
+    wait_ingress();
+    wait_sent(12000, what);
+    wait_quiet();
+    for (int i = marker; i < tx.seen.size(); i++)
+      found.push_back(tx.seen[i]);
+    if (found.size() != 2)
+      fail($sformatf("%s: %0d aggregates for two frames, expected 2", what, found.size()));
+    else begin
+      if (found[0].dst != 0 || found[0].single_channel != -1 || found[0].l0 != 0 || found[0].fill1 != 1772)
+        fail($sformatf("%s: first aggregate to node %0d with L0 %0d and %0d fill words on channel 1, expected node 0, 0 and 1772",
+                       what, found[0].dst, found[0].l0, found[0].fill1));
+      if (found[1].dst != 1 || found[1].single_channel != -1)
+        fail($sformatf("%s: second aggregate to node %0d, %s, expected a pair to node 1", what, found[1].dst,
+                       found[1].single_channel < 0 ? "a pair" : "single"));
+      $display("%s: second pair offered at cycles %0d and %0d, first aggregate's last words moved at %0d and %0d",
+               what, found[1].offered[0], found[1].offered[1], found[0].done[0], found[0].done[1]);
+    end
+  endtask
+
+  // The model checks each pair against the rule as it is sent
+  task automatic test_pair_start();
+    watchdog_cycles = 60000;
+    tx.check_same_cycle = 1;
+    configure(4, 2048, 1, 0, 16'h0100);
+    program_node(0, node_mac(0), 1, 1023);
+    program_node(1, node_mac(1), 300, 300);
+
+    // Both channels always ready
+    pair_behind_fill("pair_start: both channels ready");
+
+    // bb1_tx_ready low 300 of every 400 cycles
+    ready_pattern_on = 1;
+    fork
+      while (ready_pattern_on) begin
+        tx1_sink.ready_percent = (cycle % 400 < 100) ? 100 : 0;
+        @(posedge clk);
+      end
+    join_none
+    pair_behind_fill("pair_start: bb1_tx ready 100 of every 400 cycles");
+    ready_pattern_on = 0;
+    wait_cycles(2);
+    tx1_sink.ready_percent = 100;
+
+    // bb1_tx_ready low for 300 cycles before the last two words of channel 1
+    tx1_sink.taken = 0;
+    tx1_sink.pause_at = 1789;
+    fork
+      begin
+        while (tx1_sink.taken < 1789)
+          @(posedge clk);
+        wait_cycles(300);
+        tx1_sink.pause_at = -1;
+      end
+    join_none
+    pair_behind_fill("pair_start: bb1_tx held before the last two words");
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Hold time read when the aggregate opens
+  // --------------------------------------------------------------------------
+
+  task automatic test_hold_at_open();
+    eth_frame  frames [3];
+    agg_record found[$];
+    int        marker;
+    longint    send_delay = 0;
+    longint    opened;
+    longint    closed;
+
+    watchdog_cycles = 40000;
+    configure(2, 2048, 3, 100, 16'h0100);
+    program_node(0, node_mac(0), 300, 300);
+
+    // Delay from the last beat of a frame that closes its aggregate at once
+    // (frame limit 3) to that aggregate's header word 0
+    marker = tx.seen.size();
+    repeat (3)
+      send_frame(frame_to(node_mac(0), 200, -1));
+    wait_ingress();
+    wait_sent(2000, "hold_at_open");
+    wait_quiet();
+    sent_to(0, marker, found);
+    if (found.size() != 1 || found[0].frame_tags.size() != 3)
+      fail($sformatf("hold_at_open: frame limit 3 gave %0d aggregates for three frames", found.size()));
+    else
+      send_delay = found[0].start - found[0].last_accepted;
+
+    // Opened with HOLD_TIME 100, written 0 before the second and third frames join
+    reg_write(REG_AGG_LIMITS, 32'h001F_0800);
+    marker = tx.seen.size();
+    foreach (frames[i])
+      frames[i] = frame_to(node_mac(0), 200, -1);
+    send_frame(frames[0]);
+    wait_ingress();
+    opened = tx.pending[0][tx.pending[0].size() - 1].accepted;
+    while (cycle < opened + 200)
+      @(posedge clk);
+    reg_write(REG_HOLD_TIME, 0);
+    send_frame(frames[1]);
+    wait_ingress();
+    wait_cycles(100);
+    send_frame(frames[2]);
+    wait_ingress();
+    wait_sent(3000, "hold_at_open");
+    wait_quiet();
+
+    // The close is taken as the header's cycle less the delay measured above.
+    // It is accepted from 16 H - 20 to 16 H + 8 cycles after the opening
+    // frame's last beat, wider than the hold range of 16 H - 15 to 16 H,
+    // because the delays from a last beat to the opening and from a close to
+    // the header are not fixed.
+    sent_to(0, marker, found);
+    if (found.size() != 1)
+      fail($sformatf("hold_at_open: %0d aggregates to node 0 after HOLD_TIME went from 100 to 0 under an open aggregate, expected 1",
+                     found.size()));
+    if (found.size() > 0) begin
+      bit all_three;
+      closed = found[0].start - send_delay - found[0].first_accepted;
+      all_three = found[0].frame_tags.size() == 3;
+      foreach (frames[i])
+        if (all_three && found[0].frame_tags[i] != frames[i].tag())
+          all_three = 0;
+      if (!all_three)
+        fail($sformatf("hold_at_open: the aggregate opened with HOLD_TIME 100 holds %0d frames, expected 3",
+                       found[0].frame_tags.size()));
+      if (closed < 16 * 100 - 20 || closed > 16 * 100 + 8)
+        fail($sformatf("hold_at_open: the aggregate opened with HOLD_TIME 100 closed %0d cycles after its first frame's last beat, expected 1580 to 1608",
+                       closed));
+      $display("hold_at_open: closed %0d cycles after the opening frame's last beat, header %0d cycles after a close",
+               closed, send_delay);
+    end
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Main
   // --------------------------------------------------------------------------
 
@@ -3454,6 +3761,7 @@ module lingcod_agg_tb;
     wait_ring(3);
     allow_tx_drops             = 0;
     tx.check_start_together    = 1;
+    ready_pattern_on           = 0;
     settle_cycles              = 700;
     loose_frames.delete();
     eth_in.rnd                 = null;
@@ -3523,6 +3831,11 @@ module lingcod_agg_tb;
           wait (corner_done);
           corner_go = 0;
           wait (!corner_done);
+        end else if (rule_case(name)) begin
+          rule_go = 1;
+          wait (rule_done);
+          rule_go = 0;
+          wait (!rule_done);
         end else
           fail($sformatf("unknown test %s", name));
     endcase
@@ -3605,6 +3918,31 @@ module lingcod_agg_tb;
     corner_done = 1;
     wait (!corner_go);
     corner_done = 0;
+  end
+
+  // Receive framing, offset order, pair start and hold time, in a fifth process
+  bit rule_go;
+  bit rule_done;
+
+  function automatic bit rule_case(string name);
+    case (name)
+      "cut_length", "offset_order", "pair_start", "hold_at_open": return 1;
+      default:                                                   return 0;
+    endcase
+  endfunction
+
+  initial forever begin
+    wait (rule_go);
+    case (current_test)
+      "cut_length":   test_cut_length();
+      "offset_order": test_offset_order();
+      "pair_start":   test_pair_start();
+      "hold_at_open": test_hold_at_open();
+      default: ;
+    endcase
+    rule_done = 1;
+    wait (!rule_go);
+    rule_done = 0;
   end
 
 endmodule
