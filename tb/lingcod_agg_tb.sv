@@ -3789,19 +3789,8 @@ module lingcod_agg_tb;
     bb1_rx_mon.packets.delete();
   endtask
 
-  // Pairs in these tests start a few cycles apart on the present design, so
-  // the same-cycle check of the transmit model is left out of them
-  function automatic bit starts_apart(string name);
-    case (name)
-      "workload", "classify", "close_rules", "drop_pages", "zero_loading", "split", "split_fill",
-      "restart", "two_sources", "read_only", "resets", "reset_cut", "backpressure", "loopback",
-      "lone_page": return 1;
-      default:     return 0;
-    endcase
-  endfunction
-
   task automatic run_test(string name);
-    tx.check_same_cycle = !starts_apart(name);
+    tx.check_same_cycle = 1;
     case (name)
       "workload":      test_workload();
       "classify":      test_classify();
