@@ -31,6 +31,13 @@ Release 1.2 puts spare cells into the base and makes revision B as a metal
 change of the kit-update ECO (specification, sections 11 and 12). That plan
 was reviewed before the work, R27 to R30.
 
+Release 1.3 mends five faults of the RTL, R31 to R35. R31 to R34 were found
+at the ports against the interface specification, and R35 by reading the
+register bridge. Each of R31 to R34 has a test that fails on the RTL of
+release 1.2 and passes on that of release 1.3. R35 is a race between the
+assertion of the ring reset and a ring_clk edge, which no simulation without
+delays can show, so its check searches the synthesized netlist instead.
+
 .. list-table:: Review findings
    :header-rows: 1
    :widths: 4 36 7 30 23
@@ -311,3 +318,60 @@ was reviewed before the work, R27 to R30.
        of reach. The count follows from the grid (2,419 spares and 645 tie
        cells), and the check states the reach.
      - run spares-01; ``make check-spares`` (100.2 um at most) and ``make check-spares-fails``
+   * - R31
+     - A frame cut by the split whose sub-header length disagrees with the
+       two fragments' ``first`` and ``pad`` (92 for a 100-byte frame) leaves
+       ``m_axis`` with a bad FCS and is counted in RX_FRAMES, because the
+       cut frame's verdict covers other bytes than the parser sends.
+     - high
+     - The lane of the fragment at offset 0 records the words and padding
+       that its last frame owes. The deaggregator uses the cut frame's and
+       the tail's verdicts only where these equal the tail's ``first`` and
+       ``pad``. A frame without a verdict fails and is counted in
+       RX_BAD_FCS (specification, section 4.2).
+     - ``cut_length`` (lengths 92, 114, 186 and three more, cut within and
+       between frames)
+   * - R32
+     - A pair whose offset 0 fragment arrives on ``bb1_rx`` is restored tail
+       first, and none of its frames leaves ``m_axis``.
+     - high
+     - Each lane records whether its fragment lies at offset 0, and the
+       deaggregator takes that fragment as the head for the verdicts, the
+       join and the reads.
+     - ``offset_order`` (splits at words 1, 20, 39, 60 and 77, offset 0 on
+       ``bb1_rx``)
+   * - R33
+     - Channel 0 offers the next aggregate's header word 0 while channel 1
+       still sends the previous aggregate, up to 166 cycles early under
+       backpressure.
+     - medium
+     - Header word 0 waits at the head of each reader's output slots, and
+       the distributor releases both channels in one cycle once both
+       channel pipes are empty (specification, section 3.2).
+     - ``pair_start``, and the transmit model's check of every pair in every
+       test (both header words 0 first offered in one cycle, after the last
+       words of the aggregates before it)
+   * - R34
+     - HOLD_TIME written 0 while an aggregate opened with 100 is open closes
+       it as soon as the next frame joins.
+     - medium
+     - A hold time of 0 is read only in the cycle in which a frame opens an
+       aggregate, the cycle in which the queues take its deadline.
+     - ``hold_at_open``
+   * - R35
+     - A ring reset asserted in the setup window of the ring_clk edge of a
+       request can flip the request toggle while the gate of the held access
+       stays closed, so the core repeats the previous access, or open the
+       gate after the direction has cleared, so a write reaches the core as
+       a read.
+     - high
+     - The ring node registers the request in ``ring_req``, which the ring
+       reset clears, and the access in registers that no reset touches. The
+       toggle is fed from ``ring_req`` alone, and the held access is loaded
+       in every cycle in which no access is outstanding (specification,
+       section 2.1).
+     - ``make check-reset-crossing`` (only the request toggle samples the
+       ring reset's logic, from one register) and
+       ``make check-reset-crossing-fails`` (the check names the toggle,
+       the hold gate and the held address on the RTL of release 1.2); a
+       simulation without delays cannot show the race
