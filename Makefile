@@ -539,7 +539,7 @@ ci-early: $(BUILD)/6_detail_place.odb
 
 # Each patch narrows one gate enable in a copy of the sources, or, in
 # desc_ports_apart, leaves the distributor's frame count unloaded as the
-# surviving mutant 103 does. The bench, run by the sign-off command on that
+# surviving mutant 104 does. The bench, run by the sign-off command on that
 # copy, must fail on the assertion that the patch is named after. The copies
 # are independent, so make -j3 runs three.
 GATE_FAULT_DIR     := build/gate_faults

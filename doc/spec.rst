@@ -737,7 +737,7 @@ and are not resolved.
 * The page reserve and the progress argument of the receive lanes assume that
   each channel delivers a source's fragments in order and that an aggregate's
   two fragments together hold at most 512 payload words.
-* Two mutants survive the testbench of release 1.2, mutants 90 and 103.
+* Two mutants survive the testbench of release 1.3, mutants 90 and 104.
   Mutant 28, which survived in release 1.1, is killed by the test
   ``lone_page``. Mutant 90, which also survived in releases 1.0 and 1.1,
   is equivalent to the design, but the proof of the mutant check does not
@@ -756,29 +756,44 @@ and are not resolved.
   fill words without using the word position, or a pair with payload on both
   channels, whose walk writes the register again. No port differs in any
   cycle.
-* Mutant 103 holds ``job_load`` at 0 where it loads the distributor's
-  ``job_frames``, the frame count that starts the fragment readers' frame
-  counts. The count then stays at its start value, so a reader fetches a
-  few page descriptors past the end of its fragment. Those fetches are
-  discarded when the next job starts, and pages are freed by bank reads,
-  not by fetches, so every word at every port is unchanged. Only the cycle
-  in which channel 1's words and the next aggregate start moves, by up to 3
-  cycles, and the interface specification bounds neither. Three attempts
-  at a test found no check that the mutant check keeps. The first two
-  found no difference at the ports that the interface specification
-  limits: the 12 bench runs compared word for word, and sustained and peak
-  aggregate rates with 64-byte frames at a frame limit of 1, up to 24
-  aggregates queued, were equal to the cycle. The two fragments' start
-  cycles differ by -4 to +4 in both the design and the mutant, inside the
-  testbench's tolerance of 7 for "start together". The third attempt
-  checked the two-port macros' port rule (no read of a word that the other
-  port writes in the same cycle; the macro has no conflict handling) with
-  a checker bound into every macro instance. The sign-off's design check
-  refuses it, since the testbench may not reach inside the design. The
-  mutant does break that rule: the RTL assertion ``desc_ports_apart``
-  fires on it in three of the 12 bench runs (workload, close rules and
-  loopback), which ``make gate-fault-desc_ports_apart`` shows on a patched
-  copy, but the mutant check removes assertions.
+* Mutant 104 (103 in release 1.2) holds ``job_load`` at 0 where it loads
+  the distributor's ``job_frames``, the frame count that starts the
+  fragment readers' frame counts. The count then stays at its start value,
+  so a reader fetches a few page descriptors past the end of its fragment.
+  Those fetches are discarded when the next job starts, and pages are freed
+  by bank reads, not by fetches, so every word at every port is unchanged.
+  In release 1.2 only the cycles in which channel 1's words and the next
+  aggregate started moved, by up to 3 cycles, which the interface
+  specification does not bound. Since both fragments now start in one
+  cycle, after the previous aggregate, the testbench checks that of every
+  pair, and the mutant keeps it in all bench runs. Earlier attempts found
+  no difference at the ports either: the bench runs compared word for
+  word, and sustained and peak aggregate rates with 64-byte frames at a
+  frame limit of 1, up to 24 aggregates queued, were equal to the cycle.
+  The mutant breaks the two-port macros' port rule (no read of a word that
+  the other port writes in the same cycle; the macro has no conflict
+  handling). A checker bound into every macro instance is refused by the
+  sign-off's design check, since the testbench may not reach inside the
+  design, and the mutant check removes the RTL assertion
+  ``desc_ports_apart``, which fires on it in the workload and close rules
+  runs (``make gate-fault-desc_ports_apart`` on a patched copy).
+* A damaged sub-header length that carries the parser across the split can
+  land it on a true frame boundary of the tail again. The next frame there
+  is good but has no verdict, because the tail's verdicts are indexed by
+  frame and not by position, so it is dropped and counted in
+  ``RX_BAD_FCS``, where the interface specification, section 4.3, would
+  deliver it. A first sub-header of 201 to 204 in a pair of three 100-byte
+  frames cut at word 9 drops the third frame this way. Mending it needs the
+  parser to follow the tail lane's frame positions.
+* The receive record holds only whether a fragment lies at offset 0. Where
+  neither fragment of a pair is at offset 0 (a damaged offset), channel 0
+  leads. A single fragment whose offset and ``first`` are both damaged to
+  non-zero values fails all its frames.
+* The channel that finishes an aggregate last idles for at least one cycle
+  before the next aggregate's header word 0, and when the release comes late
+  the first payload word follows header word 1 by 4 to 5 cycles, because its
+  bank read waits for the release. The workload still moves one beat a
+  cycle on ``s_axis``.
 * After a reorder timeout the held aggregates are released one at a time.
   A fragment that arrives 16 or more ahead of the base before the window has
   emptied is rejected, so a sender that kept sending loses that aggregate
