@@ -13,6 +13,18 @@ from collections import defaultdict
 # Liberty
 # ----------------------------------------------------------------------------
 
+def closing(text, index, opening, closing_mark):
+    """Index just past the bracket that closes the one opened before index."""
+    depth = 1
+    while depth:
+        if text[index] == opening:
+            depth += 1
+        elif text[index] == closing_mark:
+            depth -= 1
+        index += 1
+    return index
+
+
 def liberty_groups(text):
     """Yields (kind, name, body) for every group at the top of text."""
     pattern = re.compile(r'(\w+)\s*\(([^)]*)\)\s*\{')
@@ -21,16 +33,8 @@ def liberty_groups(text):
         match = pattern.search(text, position)
         if not match:
             return
-        depth = 1
-        index = match.end()
-        while depth:
-            if text[index] == '{':
-                depth += 1
-            elif text[index] == '}':
-                depth -= 1
-            index += 1
-        yield match.group(1), match.group(2).strip().strip('"'), text[match.end():index - 1]
-        position = index
+        position = closing(text, match.end(), '{', '}')
+        yield match.group(1), match.group(2).strip().strip('"'), text[match.end():position - 1]
 
 
 def attribute(body, name):
@@ -106,14 +110,7 @@ def read_netlist(path):
         master, name, connections = clean(match.group(1)), clean(match.group(2)), match.group(3)
         pins = {}
         for pin_match in re.finditer(r'\.(\w+)\s*\(', connections):
-            depth = 1
-            index = pin_match.end()
-            while depth:
-                if connections[index] == '(':
-                    depth += 1
-                elif connections[index] == ')':
-                    depth -= 1
-                index += 1
+            index = closing(connections, pin_match.end(), '(', ')')
             expression = connections[pin_match.end():index - 1]
             pins[pin_match.group(1)] = [clean(net) for net in NET.findall(expression)]
         instances.append((master, name, pins))
