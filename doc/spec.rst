@@ -566,9 +566,9 @@ the fillers removed and global routing in incremental mode, it repairs slew
 and load with the base's margins of 20%, then setup with 0.3 ns in hand and
 hold with 0.05 ns, using buffers of drive 2 and up and resizing. The setup
 margin is larger than the base's because the update takes about 0.6 ns from
-the receive lanes' bitmap paths, whose weak gates drive long wires (flow
-slack 0.804 ns on the base, 0.206 ns at the updated slow corner before
-repair). Kept cells are locked while the placer legalizes the new and
+the receive lanes' bitmap paths, whose weak gates drive long wires (in
+release 1.0, flow slack 0.804 ns on the base and 0.206 ns at the updated
+slow corner before repair). Kept cells are locked while the placer legalizes the new and
 resized ones. Every net on a pin of a changed or moved cell loses its wires
 and is routed again, the rest keep theirs. Fillers, the final DEF, netlist
 and GDS follow.
@@ -592,7 +592,8 @@ alone, without new base-layer masks. They are inserted after global
 placement (``flow/spare_cells.tcl``), before repair and legal placement, in
 clusters that each hold one cell of every type in the table below. Every
 type is kept by the kit update, so the kit-update ECO's database can use any
-of them. The counts are those of the base's final layout (run spares-01).
+of them. The counts are those of the base's final layout (runs spares-01
+and release-1.3).
 
 ==================== ============================= =======
 Type                 Use in a patch                Count
@@ -641,7 +642,7 @@ The rule is as follows.
   or buffers them, and the spares are fixed once legal. They sit on the
   rails like any cell and are in no scan chain.
 
-The 2,419 spares and 645 tie cells take about 30,100 um2, 2.5% of the
+The 2,419 spares and 645 tie cells take about 30,100 um2, 2.2% of the
 standard-cell area. The count follows from the grid. It is higher than the
 plan's estimate of about 1,250 cells because the grid reaches the macro gaps
 and the strip's ends at the full reach, and each cluster needs four tie cells
@@ -653,8 +654,8 @@ more than eight loads, a spare that is not don't-touch and fixed, a spare in
 use that the level does not list, a spare or tie within a halo or the edge
 keep-out, and a logic cell more than 105 um from the centre of a full
 cluster. The 5 um above the reach allow for the moves of legal placement. On
-the base the largest distance is 100.2 um, and half the logic cells lie
-within 62.7 um, 90% within 85.5 um and 99% within 94.6 um.
+the base the largest distance is 100.5 um, and half the logic cells lie
+within 61.6 um, 90% within 85.2 um and 99% within 94.3 um.
 
 The base has no spare flops. A flop that is placed but unclocked cannot be
 used without joining the clock tree, which changes the tree's balance and
@@ -700,7 +701,7 @@ Register                Next state in revision B
 ======================= ===================================================
 
 The ID select, the STATUS select and the inverted write access are nets of
-the ECO's netlist. The patch script finds them among the 2,774 nets of the
+the ECO's netlist. The patch script finds them among the 2,728 nets of the
 registers' fan-in by their truth tables over ``reg_addr``, ``reg_req`` and
 ``reg_write``, computed from the cells' Liberty functions. Four spares carry
 the terms: a ``nor2`` of the two selects, a ``nor2`` of that and the
@@ -714,14 +715,14 @@ their tie nets, and their tie cells stay in place.
 -----------------------
 
 Every net that the patch does not change keeps its wires and vias: they are
-held as special wires while the 13 changed nets are routed on Metal1 to
+held as special wires while the 12 changed nets are routed on Metal1 to
 Metal5, and the router mends an antenna only by a change of layer. No cell
 is added, removed, moved or resized, so the fillers stay as they are.
 ``make revb-check-wiring`` compares the two levels' DEF files net by net,
 and the sign-off's frozen check compares the base layers. Timing rests on
 the spares alone. At the updated slow corner ``reg_rdata[0]`` keeps
-1.346 ns of setup slack and ``reg_error`` 1.990 ns, against 1.474 and
-2.890 ns in the ECO, and the block's worst slack is the ECO's.
+0.921 ns of setup slack and ``reg_error`` 1.400 ns, against 1.742 and
+2.158 ns in the ECO, and the block's worst slack is the ECO's.
 
 13 Known weaknesses
 ===================
