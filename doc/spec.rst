@@ -722,7 +722,11 @@ is added, removed, moved or resized, so the fillers stay as they are.
 and the sign-off's frozen check compares the base layers. Timing rests on
 the spares alone. At the updated slow corner ``reg_rdata[0]`` keeps
 0.921 ns of setup slack and ``reg_error`` 1.400 ns, against 1.742 and
-2.158 ns in the ECO, and the block's worst slack is the ECO's.
+2.158 ns in the ECO. The block's worst slack falls to +0.193 ns, from
++0.353 ns in the ECO, on ``reg_rdata[16]``: the ID select that the patch
+takes is the net of an ``sg13g2_inv_1`` that also feeds the other read data
+bits, and the two spare inputs and their wire bring it to 207 fF.
+``make revb-timing`` reports ``reg_rdata[0]`` and ``reg_error`` only.
 
 13 Known weaknesses
 ===================

@@ -10,7 +10,7 @@ Lingcod-AGG runs
 Each run that decided something has a record in this folder. Its pictures
 are drawn by ``make picture`` (place-01 to route-02 by earlier versions of
 the picture scripts, eco-02 by ``make eco-picture``; signoff-05,
-release-1.0, release-1.1 and release-1.2 show the base, spares-01 the base with its
+release-1.0, release-1.1, release-1.2 and release-1.3 show the base, spares-01 the base with its
 spare groups, revb-01 revision B), and ``signoff.csv`` is
 written by the sign-off command's ``--record``. The table lists them in
 order. Times are slack at the slow corner (1.08 V, 125 C) with 5% OCV and the
@@ -81,4 +81,10 @@ release-1.2 edfb271  sign-off     +0.594   0.000     +0.085    0 short   0     1
                                                                                              second build, 97 min
 release-1.2 edfb271  rev. B       +0.275   0.000     +0.077    n/a       0     1.403 cells  PASS: rev. B, make signoff,
                                                                                              second build, 94 min
+release-1.3 7f604ff  sign-off     +0.242   0.000     +0.095    0 short   0     1.371 cells  PASS: base, new layout of
+                                                                                             the mended RTL, 85 min
+release-1.3 7f604ff  ECO sign-off +0.353   0.000     +0.093    n/a       0     1.372 cells  PASS: ECO, 0.17% changed,
+                                                                                             85 min beside the base
+release-1.3 7f604ff  rev. B       +0.193   0.000     +0.093    n/a       0     1.372 cells  PASS: rev. B, 12 nets,
+                                                                                             worst path reg_rdata[16]
 =========== ======== ============ ======== ========= ========= ========= ===== ============ ===========================
