@@ -74,7 +74,7 @@
       "+test=split,split_fill,pair_start +seed=4",
       "+test=reorder,window_resume,every_source,offset_order +seed=5",
       "+test=restart,two_sources +seed=6",
-      "+test=fcs,cut_fragment,cut_length +seed=7",
+      "+test=fcs,cut_fragment,cut_length,cut_landing +seed=7",
       "+test=ring,read_only +seed=8",
       "+test=resets,reset_cut +seed=9",
       "+test=backpressure,bank_full,lane_full +seed=10",

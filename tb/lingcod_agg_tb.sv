@@ -3544,6 +3544,146 @@ module lingcod_agg_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Damaged lengths that land on a later frame
+  // --------------------------------------------------------------------------
+
+  // Frames of the given lengths, with the sub-header of one frame damaged on
+  // the link. Its length ends short_bytes before the sub-header of the target
+  // frame, so the parser reads that true sub-header next and every frame in
+  // between is lost with the damaged one.
+  function automatic aggregate landing(int src, int lengths[$], int frame, int target, int short_bytes,
+                                       output int length);
+    aggregate agg = new;
+
+    foreach (lengths[i]) begin
+      eth_frame f = frame_to(node_mac(src), lengths[i], -1);
+      f.source = src;
+      agg.add(f);
+    end
+    length = 4 * (agg.sub_position[target] - agg.sub_position[frame] - 1) - short_bytes;
+    if (length < FRAME_MIN || length > FRAME_MAX_TAGGED)
+      fail($sformatf("cut_landing: the bench made a length of %0d bytes, which ends the aggregate", length));
+    agg.words[agg.sub_position[frame]] = length;
+    return agg;
+  endfunction
+
+  // The aggregate as one fragment with single set, on channel 0
+  function automatic fragment single_fragment(peer_node p, aggregate agg);
+    fragment f0;
+    fragment f1;
+    build_fragments(agg, p.seq, p.src, regs.node_id[3:0], 0, p.restart_flag(), 0, 0, 0, 0, f0, f1);
+    p.next_seq();
+    return f0;
+  endfunction
+
+  // The frames before the damaged one and those from the target on must
+  // leave m_axis, and the damaged frame is counted once in RX_BAD_FCS. A
+  // split below 0 sends the aggregate as one fragment.
+  task automatic landing_case(peer_node p, int lengths[$], int frame, int target, int short_bytes,
+                              int split, bit head_on_bb1);
+    aggregate agg;
+    fragment  head;
+    fragment  rest;
+    int       length;
+    int       good = frame + lengths.size() - target;
+    int       out_before;
+    longint   since;
+    string    where;
+    string    what;
+
+    agg = landing(p.src, lengths, frame, target, short_bytes, length);
+    if (split < 0) begin
+      head = single_fragment(p, agg);
+      rest = null;
+      where = "one fragment";
+    end else begin
+      p.send_cut(agg, regs.node_id[3:0], 0, split, 0, 0, head, rest);
+      where = $sformatf("split at word %0d, offset 0 on %s", split, head_on_bb1 ? "bb1_rx" : "bb0_rx");
+    end
+    what = $sformatf("cut_landing: length %0d for frame %0d of %0d, landing at word %0d, %s", length,
+                     frame + 1, lengths.size(), agg.sub_position[target], where);
+
+    case_start();
+    out_before = frames_out;
+    if (head_on_bb1) begin
+      head.channel = 1;
+      rest.channel = 0;
+      push_pair(rest, head);
+    end else
+      push_pair(head, rest);
+    wait_peers_idle();
+
+    // A frame that never leaves would hold wait_quiet to its limit
+    since = cycle;
+    while (frames_out < out_before + good && cycle - since < 3000)
+      @(posedge clk);
+    if (frames_out < out_before + good) begin
+      eth_frame due[$] = rx.expected[p.src];
+      foreach (due[i])
+        foreach (agg.frames[j])
+          if (agg.frames[j].same(due[i]))
+            fail($sformatf("%s: frame %0d (%0d bytes, sub-header at word %0d) never left m_axis", what, j + 1,
+                           agg.frames[j].length(), agg.sub_position[j]));
+      rx.expected[p.src].delete();
+    end
+    wait_quiet();
+    case_expect(what, 1, 1, good, split < 0 ? 1 : 2);
+  endtask
+
+  task automatic test_cut_landing();
+    peer_node p = new(3, 1200, 200, 200);
+    int       three[$] = '{100, 100, 100};
+    int       five[$] = '{100, 100, 100, 100, 100};
+    int       mixed[$] = '{66, 90, 130, 77, 101};
+    int       splits[$] = '{5, 13, 17, 22, 26};
+
+    watchdog_cycles = 200000;
+    configure(5, 2048, 31, 4, 16'h0100);
+
+    // Source 3 synchronized
+    push_pair(single_fragment(p, small_aggregate(p.src)), null);
+    wait_quiet();
+
+    // Three 100-byte frames at words 0, 26 and 52, the first length of 201
+    // landing on the third frame past the tail's first sub-header
+    landing_case(p, three, 0, 2, 3, 9, 0);
+
+    // Offset 0 on bb1_rx
+    landing_case(p, three, 0, 2, 3, 9, 1);
+    landing_case(p, three, 0, 2, 0, 20, 1);
+
+    // A whole frame of the head carried over the split. The mixed frames lie
+    // at words 0, 18, 42, 76 and 97.
+    landing_case(p, five, 1, 4, 3, 60, 0);
+    landing_case(p, mixed, 1, 4, 2, 50, 0);
+    landing_case(p, mixed, 1, 4, 0, 42, 0);
+    landing_case(p, five, 1, 4, 3, 60, 1);
+    landing_case(p, mixed, 1, 4, 0, 42, 1);
+
+    // The cut frame skipping one or two whole frames of the tail
+    landing_case(p, five, 1, 3, 3, 35, 0);
+    landing_case(p, five, 1, 4, 1, 35, 0);
+    landing_case(p, mixed, 2, 4, 1, 60, 0);
+    landing_case(p, five, 1, 3, 0, 35, 1);
+
+    // First lengths of 201 to 204 over the splits
+    for (int short_bytes = 3; short_bytes >= 0; short_bytes--)
+      foreach (splits[i])
+        landing_case(p, three, 0, 2, short_bytes, splits[i], 0);
+
+    // Landing on the tail's first sub-header, and no split
+    landing_case(p, three, 0, 2, 3, 27, 0);
+    landing_case(p, three, 0, 2, 0, 40, 0);
+    landing_case(p, three, 0, 2, 3, -1, 0);
+
+    // Normal traffic afterwards
+    for (int i = 0; i < 4; i++)
+      peer_send(p, peer_aggregate(2, p.src), rnd.range(0, 1));
+    wait_quiet();
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Start of a fragment pair
   // --------------------------------------------------------------------------
 
@@ -3915,8 +4055,9 @@ module lingcod_agg_tb;
 
   function automatic bit rule_case(string name);
     case (name)
-      "cut_length", "offset_order", "pair_start", "hold_at_open": return 1;
-      default:                                                   return 0;
+      "cut_length", "offset_order", "pair_start", "hold_at_open",
+      "cut_landing": return 1;
+      default:       return 0;
     endcase
   endfunction
 
@@ -3927,6 +4068,7 @@ module lingcod_agg_tb;
       "offset_order": test_offset_order();
       "pair_start":   test_pair_start();
       "hold_at_open": test_hold_at_open();
+      "cut_landing":  test_cut_landing();
       default: ;
     endcase
     rule_done = 1;
