@@ -127,7 +127,6 @@ module rx_deaggregator
   logic        lead;
   logic        trail;
   logic [9:0]  tail_first;
-  logic        start_ok;
   logic        split_ok;
   logic        cut_ok;
   logic        cut;
@@ -159,12 +158,8 @@ module rx_deaggregator
   assign cut        = pair && (tail_first != 10'd0);
   assign tail_bytes = {tail_first[8:0], 2'b00} - {9'd0, record[trail][27:26]};
 
-  // A lane's verdicts hold only where its frame boundaries are the parser's.
-  // The parser starts at a sub-header in the head's word 0 and enters the
-  // tail where the head's last frame ends. A damaged length that moves the
-  // second point voids the cut frame's verdict, and those of the tail's
-  // frames unless the parser still enters the tail at its first sub-header.
-  assign start_ok = record[lead][29] || (record[lead][25:16] == 10'd0);
+  // The cut frame's verdict holds only where the head's last frame ends at
+  // the tail's first sub-header, with the same padding.
   assign split_ok = record[lead][29] && (record[lead][25:16] == tail_first);
   assign cut_ok   = split_ok && (record[lead][27:26] == record[trail][27:26]);
 
@@ -327,22 +322,24 @@ module rx_deaggregator
     .match          (join_match)
   );
 
-  // Verdicts in frame order: the head's whole frames, the cut frame, then
-  // the tail's whole frames.
-  logic [31:0] head_bitmap;
-  logic [31:0] tail_bitmap;
-  logic [5:0]  head_count;
-  logic [31:0] verdicts;
+  // Verdicts of each fragment in its lane's frame order, the head's with the
+  // cut frame after its whole frames. Each comes with the lane's first
+  // sub-header, counted in words before the aggregate's end, which is the
+  // parser's remaining count when it stands there. A negative start has no
+  // frames.
+  logic [31:0] head_verdicts;
+  logic [9:0]  head_first;
+  logic [11:0] head_start;
+  logic [11:0] tail_start;
   logic [10:0] total;
 
-  assign head_bitmap = start_ok ? trailer_bitmap[lead] : 32'd0;
-  assign tail_bitmap = (pair && split_ok) ? trailer_bitmap[trail] : 32'd0;
-  assign head_count  = trailer_count[lead];
-  assign verdicts    = head_bitmap
-                     | ({31'd0, cut & cut_ok & join_match} << head_count)
-                     | (tail_bitmap << ({1'b0, head_count} + {6'd0, cut}));
-  assign total       = (prep_present[0] ? {1'b0, record[0][15:6]} : 11'd0)
-                     + (prep_present[1] ? {1'b0, record[1][15:6]} : 11'd0);
+  assign head_verdicts = trailer_bitmap[lead]
+                       | ({31'd0, cut & cut_ok & join_match} << trailer_count[lead]);
+  assign total         = (prep_present[0] ? {1'b0, record[0][15:6]} : 11'd0)
+                       + (prep_present[1] ? {1'b0, record[1][15:6]} : 11'd0);
+  assign head_first    = record[lead][29] ? 10'd0 : record[lead][25:16];
+  assign head_start    = {1'b0, total} - {2'd0, head_first};
+  assign tail_start    = pair ? ({2'd0, record[trail][15:6]} - {2'd0, tail_first}) : 12'hFFF;
 
   // --------------------------------------------------------------------------
   // Read engine
@@ -366,7 +363,8 @@ module rx_deaggregator
   logic [4:0]  page_room;
   logic        pending_valid;
   logic [10:0] pending_total;
-  logic [31:0] pending_verdicts;
+  logic [31:0] pending_verdicts [2];
+  logic [11:0] pending_start [2];
   logic [1:0]  pop;
   logic        parser_take;
 
@@ -461,8 +459,11 @@ module rx_deaggregator
     second_page <= record[trail][5:0];
     second_left <= record[trail][15:6];
     if (!prep_discard) begin
-      pending_total    <= total;
-      pending_verdicts <= verdicts;
+      pending_total       <= total;
+      pending_verdicts[0] <= head_verdicts;
+      pending_verdicts[1] <= trailer_bitmap[trail];
+      pending_start[0]    <= head_start;
+      pending_start[1]    <= tail_start;
     end
   end
 
@@ -590,7 +591,7 @@ module rx_deaggregator
   logic [10:0] remaining_less1;
   logic [10:0] remaining_less2;
   logic [10:0] remaining_less3;
-  logic [31:0] frame_verdicts;
+  logic        verdict;
   logic [8:0]  frame_left;
   logic [1:0]  frame_bytes;
 
@@ -644,12 +645,12 @@ module rx_deaggregator
             pop       = 2'd1;
             bad_frame = 1'b1;
             finish    = (remaining == 11'd1);
-          end else if (queue_count >= 4'd2 && sub_good && (room || !frame_verdicts[0])) begin
+          end else if (queue_count >= 4'd2 && sub_good && (room || !verdict)) begin
             pop         = 2'd2;
             start_frame = 1'b1;
-            emit        = frame_verdicts[0];
+            emit        = verdict;
             emit_data   = head1;
-            bad_frame   = !frame_verdicts[0];
+            bad_frame   = !verdict;
           end
         end
         DATA: begin
@@ -721,7 +722,7 @@ module rx_deaggregator
             if (pop == 2'd1) begin
               mode <= SKIP;
             end else if (start_frame) begin
-              mode <= frame_verdicts[0] ? DATA : DROP;
+              mode <= verdict ? DATA : DROP;
             end
           end
           DATA, DROP: begin
@@ -736,29 +737,57 @@ module rx_deaggregator
     end
   end
 
-  // The verdict gate opens on every state in which the parser can take an
-  // aggregate or start a frame, to keep sub_good off the enable.
-  logic verdict_open;
-  logic verdict_gclk;
+  // Lane frame tracking. Each lane's cursor follows the sub-headers that
+  // the lane parsed, read as their words pass the parser in any mode, so a
+  // frame keeps a lane's verdict wherever the parser meets that lane's
+  // boundary again. A frame that starts on no lane's boundary has none.
+  logic [1:0]  lane_here;
+  logic [1:0]  lane_next;
+  logic [1:0]  lane_step;
+  logic [1:0]  lane_open;
+  logic [31:0] lane_verdicts [2];
+  logic [11:0] lane_cursor [2];
 
-  assign verdict_open = (pending_valid & (!parse_active | remaining == 11'd1)) | (parse_active & mode == SUBHEADER);
+  assign verdict = (lane_here[0] & lane_verdicts[0][0]) | (lane_here[1] & lane_verdicts[1][0]);
 
-  clock_gate verdict_gate (
-    .clk     (clk),
-    .enable  (verdict_open),
-    .test_en (scan_en),
-    .gclk    (verdict_gclk)
-  );
+  for (genvar n = 0; n < 2; n++) begin : g_lane
+    logic [10:0] lane_length;
+    logic [9:0]  lane_words;
+    logic        lane_gclk;
 
-  verdict_gate_open : assert property (@(posedge clk) disable iff (!rst_n)
-    (parser_take || start_frame) |-> verdict_open);
+    assign lane_here[n] = ({1'b0, remaining} == lane_cursor[n]);
+    assign lane_next[n] = ({1'b0, remaining_less1} == lane_cursor[n]);
+    assign lane_step[n] = parse_active & (((pop != 2'd0) & lane_here[n]) | ((pop == 2'd2) & lane_next[n]));
 
-  always_ff @(posedge verdict_gclk) begin
-    if (parser_take) begin
-      frame_verdicts <= pending_verdicts;
-    end else if (start_frame) begin
-      frame_verdicts <= frame_verdicts >> 1;
+    // A lane takes any length other than 0 as a frame and a 0 as an empty
+    // one, and counts both.
+    assign lane_length = lane_here[n] ? head0[10:0] : head1[10:0];
+    assign lane_words  = 10'(({1'b0, lane_length} + 12'd3) >> 2);
+
+    // The gate opens wherever the parser can take an aggregate or pass a
+    // lane's sub-header, to keep sub_good off the enable.
+    assign lane_open[n] = (pending_valid & (!parse_active | remaining[10:1] == 10'd0))
+                        | (parse_active & (lane_here[n] | lane_next[n]));
+
+    clock_gate lane_gate (
+      .clk     (clk),
+      .enable  (lane_open[n]),
+      .test_en (scan_en),
+      .gclk    (lane_gclk)
+    );
+
+    always_ff @(posedge lane_gclk) begin
+      if (parser_take) begin
+        lane_verdicts[n] <= pending_verdicts[n];
+        lane_cursor[n]   <= pending_start[n];
+      end else if (lane_step[n]) begin
+        lane_verdicts[n] <= lane_verdicts[n] >> 1;
+        lane_cursor[n]   <= lane_cursor[n] - 12'd1 - {2'd0, lane_words};
+      end
     end
+
+    lane_gate_open : assert property (@(posedge clk) disable iff (!rst_n)
+      (parser_take || lane_step[n]) |-> lane_open[n]);
   end
 
   always_ff @(posedge clk) begin
