@@ -38,6 +38,10 @@ release 1.2 and passes on that of release 1.3. R35 is a race between the
 assertion of the ring reset and a ring_clk edge, which no simulation without
 delays can show, so its check searches the synthesized netlist instead.
 
+Release 1.4 mends one more fault of the receive path, R36, found at the
+ports against the interface specification. Its test fails on the RTL of
+release 1.3 and passes on that of release 1.4.
+
 .. list-table:: Review findings
    :header-rows: 1
    :widths: 4 36 7 30 23
@@ -325,10 +329,10 @@ delays can show, so its check searches the synthesized netlist instead.
        cut frame's verdict covers other bytes than the parser sends.
      - high
      - The lane of the fragment at offset 0 records the words and padding
-       that its last frame owes. The deaggregator uses the cut frame's and
-       the tail's verdicts only where these equal the tail's ``first`` and
-       ``pad``. A frame without a verdict fails and is counted in
-       RX_BAD_FCS (specification, section 4.2).
+       that its last frame owes. The deaggregator uses the cut frame's
+       verdict only where these equal the tail's ``first`` and ``pad``. A
+       frame without a verdict fails and is counted in RX_BAD_FCS
+       (specification, section 4.2).
      - ``cut_length`` (lengths 92, 114, 186 and three more, cut within and
        between frames)
    * - R32
@@ -375,3 +379,17 @@ delays can show, so its check searches the synthesized netlist instead.
        ``make check-reset-crossing-fails`` (the check names the toggle,
        the hold gate and the held address on the RTL of release 1.2); a
        simulation without delays cannot show the race
+   * - R36
+     - A damaged sub-header length that carries the parser across the split
+       and lands it on a true frame boundary of the tail drops the good
+       frame there as a bad FCS (a first length of 201 in three 100-byte
+       frames split at word 9), because the tail's verdicts are indexed by
+       frame and not by position.
+     - high
+     - The deaggregator keeps, for each fragment, the position of its
+       lane's next sub-header and follows the lengths that the lane read as
+       their words pass the parser. A frame that starts at such a position
+       takes that lane's verdict (specification, section 4.2).
+     - ``cut_landing`` (lengths 201 to 204 over splits 5 to 26, a head
+       frame carried across the split, the cut frame skipping tail frames,
+       offset 0 on either channel)

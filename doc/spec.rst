@@ -274,14 +274,15 @@ deaggregator strips sub-headers and padding and skips failed frames without
 sending a beat of them.
 
 A lane's verdict holds only for a frame that the deaggregator parses between
-the same boundaries. The cut frame's verdict is therefore used only when the
-words and padding that the head owes equal the tail's first sub-header
-position and padding count, and the tail's verdicts only when the words owed
-equal that position. A head that is not at offset 0 and does not start with
-a sub-header gives no verdict at all. Frames without a verdict fail and are
-counted in ``RX_BAD_FCS``. This also fails a good frame of the tail that the
-parser reaches again after a damaged length, because the tail's verdicts are
-indexed by frame and not by position.
+the same boundaries. For each fragment the deaggregator keeps the position
+of the lane's next sub-header, which starts where the lane started parsing
+and follows every sub-header length of that lane as its word passes the
+parser, whether the parser reads it as a sub-header or as frame data. A
+frame that the parser starts at one of these positions takes that lane's
+verdict, so the parser meets the lanes' boundaries again after a damaged
+length. The cut frame's verdict is used only when the words and padding
+that the head owes equal the tail's first sub-header position and padding
+count. Frames without a verdict fail and are counted in ``RX_BAD_FCS``.
 
 4.3 Bank bandwidth
 ------------------
@@ -782,14 +783,6 @@ and are not resolved.
   design, and the mutant check removes the RTL assertion
   ``desc_ports_apart``, which fires on it in the workload and close rules
   runs (``make gate-fault-desc_ports_apart`` on a patched copy).
-* A damaged sub-header length that carries the parser across the split can
-  land it on a true frame boundary of the tail again. The next frame there
-  is good but has no verdict, because the tail's verdicts are indexed by
-  frame and not by position, so it is dropped and counted in
-  ``RX_BAD_FCS``, where the interface specification, section 4.3, would
-  deliver it. A first sub-header of 201 to 204 in a pair of three 100-byte
-  frames cut at word 9 drops the third frame this way. Mending it needs the
-  parser to follow the tail lane's frame positions.
 * The receive record holds only whether a fragment lies at offset 0. Where
   neither fragment of a pair is at offset 0 (a damaged offset), channel 0
   leads. A single fragment whose offset and ``first`` are both damaged to
