@@ -363,8 +363,8 @@ module rx_deaggregator
   logic [4:0]  page_room;
   logic        pending_valid;
   logic [10:0] pending_total;
-  logic [31:0] pending_verdicts [2];
-  logic [11:0] pending_start [2];
+  logic [1:0][31:0] pending_verdicts;
+  logic [1:0][11:0] pending_start;
   logic [1:0]  pop;
   logic        parser_take;
 
@@ -745,8 +745,8 @@ module rx_deaggregator
   logic [1:0]  lane_next;
   logic [1:0]  lane_step;
   logic [1:0]  lane_open;
-  logic [31:0] lane_verdicts [2];
-  logic [11:0] lane_cursor [2];
+  logic [1:0][31:0] lane_verdicts;
+  logic [1:0][11:0] lane_cursor;
 
   assign verdict = (lane_here[0] & lane_verdicts[0][0]) | (lane_here[1] & lane_verdicts[1][0]);
 
@@ -754,6 +754,8 @@ module rx_deaggregator
     logic [10:0] lane_length;
     logic [9:0]  lane_words;
     logic        lane_gclk;
+    logic [31:0] verdicts;
+    logic [11:0] cursor;
 
     assign lane_here[n] = ({1'b0, remaining} == lane_cursor[n]);
     assign lane_next[n] = ({1'b0, remaining_less1} == lane_cursor[n]);
@@ -778,13 +780,16 @@ module rx_deaggregator
 
     always_ff @(posedge lane_gclk) begin
       if (parser_take) begin
-        lane_verdicts[n] <= pending_verdicts[n];
-        lane_cursor[n]   <= pending_start[n];
+        verdicts <= pending_verdicts[n];
+        cursor   <= pending_start[n];
       end else if (lane_step[n]) begin
-        lane_verdicts[n] <= lane_verdicts[n] >> 1;
-        lane_cursor[n]   <= lane_cursor[n] - 12'd1 - {2'd0, lane_words};
+        verdicts <= verdicts >> 1;
+        cursor   <= cursor - 12'd1 - {2'd0, lane_words};
       end
     end
+
+    assign lane_verdicts[n] = verdicts;
+    assign lane_cursor[n]   = cursor;
 
     lane_gate_open : assert property (@(posedge clk) disable iff (!rst_n)
       (parser_take || lane_step[n]) |-> lane_open[n]);
