@@ -70,7 +70,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=classify,zero_loading,drop_pages +seed=2",
-      "+test=close_rules,queue_alike,hold_at_open +seed=3",
+      "+test=close_rules,queue_alike,hold_at_open,hold_every_queue +seed=3",
       "+test=split,split_fill,pair_start +seed=4",
       "+test=reorder,window_resume,every_source,offset_order +seed=5",
       "+test=restart,two_sources +seed=6",

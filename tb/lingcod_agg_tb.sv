@@ -3005,6 +3005,103 @@ module lingcod_agg_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Hold timer of every queue
+  // --------------------------------------------------------------------------
+
+  // Each queue opens an aggregate in a 32-cycle slot of its own, always at
+  // the same phase of the 16-cycle hold units, and gets a second frame 20
+  // slots later, at about 40% of the hold time. Both frames must leave
+  // together, and no aggregate may leave before its hold time has run. Every
+  // frame is in before the first close, so that frame buffer writes cannot
+  // delay a header.
+  task automatic test_hold_every_queue();
+    int        hold   = 100;
+    int        lag    = 20;
+    int        queues = 2 * nodes;
+    eth_frame  first [QUEUES];
+    eth_frame  second [QUEUES];
+    agg_record found [QUEUES];
+    int        sent [QUEUES];
+    bit        timed [QUEUES];
+    longint    delay [QUEUES];
+    longint    usual = 0;
+    int        most = 0;
+    int        marker;
+
+    watchdog_cycles = 20000;
+    configure(1, 2048, 31, hold, 16'h0100);
+    for (int i = 0; i < nodes; i++)
+      program_node(i, node_mac(i), 300, 300);
+    for (int q = 0; q < queues; q++) begin
+      first[q]  = frame_to(node_mac(q / 2), 64, (q % 2) ? 5 : -1);
+      second[q] = frame_to(node_mac(q / 2), 64, (q % 2) ? 5 : -1);
+    end
+
+    // Opening frames one a slot, second frames lag slots behind
+    marker = tx.seen.size();
+    do
+      @(negedge clk);
+    while (cycle % 16 != 0);
+    for (int s = 0; s < queues + lag; s++) begin
+      if (s < queues)
+        send_frame(first[s]);
+      if (s >= lag)
+        send_frame(second[s - lag]);
+      repeat (32)
+        @(negedge clk);
+    end
+    wait_ingress();
+    wait_sent(3000, "hold_every_queue");
+    wait_quiet();
+
+    // One aggregate of both frames per queue, not sent before the hold time
+    foreach (sent[q]) begin
+      sent[q]  = 0;
+      timed[q] = 0;
+    end
+    for (int i = marker; i < tx.seen.size(); i++) begin
+      int q = 2 * tx.seen[i].dst + tx.seen[i].prio;
+      sent[q]++;
+      found[q] = tx.seen[i];
+    end
+    for (int q = 0; q < queues; q++) begin
+      if (sent[q] != 1 || found[q].frame_tags.size() != 2 || !same_aggregate(first[q], second[q])) begin
+        fail($sformatf("hold_every_queue: node %0d class %0d sent %0d aggregates, the second frame %0d cycles after the first %s",
+                       q / 2, q % 2, sent[q], 32 * lag + 16,
+                       same_aggregate(first[q], second[q]) ? "joined" : "did not join"));
+        continue;
+      end
+      timed[q] = 1;
+      delay[q] = found[q].start - found[q].first_accepted;
+      if (delay[q] < 16 * hold - 11)
+        fail($sformatf("hold_every_queue: node %0d class %0d sent its aggregate %0d cycles after the opening frame, hold time %0d cycles",
+                       q / 2, q % 2, delay[q], 16 * hold));
+    end
+
+    // The openings share one phase of the hold units, so every queue must
+    // send as many cycles after its opening frame as most queues do. A
+    // spread of 2 cycles is allowed, well below the 16 by which a deadline
+    // one unit off moves a header.
+    for (int q = 0; q < queues; q++) begin
+      int alike = 0;
+      for (int k = 0; k < queues; k++)
+        if (timed[k] && timed[q] && delay[k] == delay[q])
+          alike++;
+      if (alike > most) begin
+        most  = alike;
+        usual = delay[q];
+      end
+    end
+    for (int q = 0; q < queues; q++)
+      if (timed[q] && (delay[q] > usual + 2 || delay[q] + 2 < usual))
+        fail($sformatf("hold_every_queue: node %0d class %0d sent its aggregate %0d cycles after the opening frame, %0d other queues after %0d cycles",
+                       q / 2, q % 2, delay[q], most, usual));
+    $display("hold_every_queue: %0d of %0d queues sent their aggregates %0d cycles after the opening frame",
+             most, queues, usual);
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Frame buffer pages after dropped frames
   // --------------------------------------------------------------------------
 
@@ -4007,18 +4104,20 @@ module lingcod_agg_tb;
 
   function automatic bit sweep_case(string name);
     case (name)
-      "queue_alike", "drop_pages", "lane_full", "every_source": return 1;
-      default:                                                 return 0;
+      "queue_alike", "drop_pages", "lane_full", "every_source",
+      "hold_every_queue": return 1;
+      default:           return 0;
     endcase
   endfunction
 
   initial forever begin
     wait (sweep_go);
     case (current_test)
-      "queue_alike":  test_queue_alike();
-      "drop_pages":   test_drop_pages();
-      "lane_full":    test_lane_full();
-      "every_source": test_every_source();
+      "queue_alike":      test_queue_alike();
+      "hold_every_queue": test_hold_every_queue();
+      "drop_pages":       test_drop_pages();
+      "lane_full":        test_lane_full();
+      "every_source":     test_every_source();
       default: ;
     endcase
     sweep_done = 1;
