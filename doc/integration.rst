@@ -66,7 +66,7 @@ revision B's views, and one on the installed kit the base's. The levels'
 LEF abstracts are equal in pins and obstructions.
 
 Revision B differs from the ECO in metal only: the same cells stand in the
-same places, and only 12 nets are wired differently, on Metal1 to Metal5.
+same places, and only 13 nets are wired differently, on Metal1 to Metal5.
 Its GDS can therefore replace the ECO's in a chip whose base layers are
 already made. The base holds 2,419 spare cells in 161 groups for such
 changes, of which revision B uses four (design specification, sections 11
@@ -118,9 +118,9 @@ and cross the SRAMs' Metal4 supply stripes.
 
 The static drop budget is 3% of the supply (36 mV at 1.2 V) from the chip's
 supply to any cell, and the drops of the two levels of the hierarchy add.
-The block's own drop, from its TopMetal1 pins, is 0.093% (1.11 mV) for
-the base and 0.103% (1.23 mV) for the ECO at the workload's power
-(30.3 and 31.0 mW, typical corner, run release-1.3). These figures
+The block's own drop, from its TopMetal1 pins, is 0.098% (1.18 mV) for
+the base and 0.109% (1.30 mV) for the ECO at the workload's power
+(30.8 and 31.5 mW, typical corner, run release-1.4). These figures
 assume every strap fed along its whole length. The block therefore takes
 about 0.1% of the budget, and the chip's grid may drop up to 2.9% (34.8 mV)
 down to the block's TopMetal1 pins. Release 1.0 drew 62.6 and 63.4 mW, and
@@ -139,21 +139,21 @@ layout (``make clock-report``).
 Clock        Corner   Registers, mean (ns)   Registers, skew (ns)   Port registers, worst
                                                                     offset from mean (ns)
 ============ ======== ====================== ====================== =====================
-clk          slow     2.101                  0.345                  -0.142 (303 registers)
-clk          fast     0.911                  0.149                  -0.059
-ring_clk     slow     2.071                  0.063                  -0.023 (27 registers)
-ring_clk     fast     0.880                  0.027                  -0.010
+clk          slow     2.132                  0.289                  -0.128 (303 registers)
+clk          fast     0.923                  0.116                  -0.052
+ring_clk     slow     2.244                  0.058                  -0.024 (27 registers)
+ring_clk     fast     0.954                  0.024                  -0.010
 ============ ======== ====================== ====================== =====================
 
-The SRAMs' clock pins are reached 0.99 ns ahead of the registers at the
+The SRAMs' clock pins are reached 1.00 ns ahead of the registers at the
 slow corner (0.41 ns at the fast one), which gives their read paths an
 early clock. Release 1.1 gates about 94% of the registers behind 399 clock
 gates and builds the leaves from smaller buffers, which added 0.17 ns of
 insertion delay at the slow corner and 0.10 ns of skew against release 1.0
-(2.092 and 0.230 ns). The table gives the base of release 1.3. The ECO
+(2.092 and 0.230 ns). The table gives the base of release 1.4. The ECO
 keeps the clock tree, and the updated capacitance raises the registers'
-latency at the slow corner to 2.29 ns, with port registers within 0.137 ns
-of the mean (the sign-off's figures of run release-1.3).
+latency at the slow corner to 2.33 ns, with port registers within 0.102 ns
+of the mean (the sign-off's figures of run release-1.4).
 
 The timing models refer every arc to the clock pin. Chip assembly must time
 them with propagated clocks, apply its own clock uncertainty (the models

@@ -408,7 +408,7 @@ since it is flat.
 ``clk`` enters at the middle of the north edge. A root buffer under the pin
 drives a mirrored trunk along the middle of the centre channel to eight taps,
 with repeaters on the long segments, and leaf trees grow from the taps. The
-399 clock gates (``sg13g2_slgcp_1`` behind ``clock_gate``, test enable on
+400 clock gates (``sg13g2_slgcp_1`` behind ``clock_gate``, test enable on
 ``scan_en``, section 8.1) are moved to the middle of their registers before
 the taps are assigned, so that each gate joins the tap of its registers'
 slice. The trees behind the gates are built first, from drive 2, 4 and 8
@@ -594,7 +594,7 @@ placement (``flow/spare_cells.tcl``), before repair and legal placement, in
 clusters that each hold one cell of every type in the table below. Every
 type is kept by the kit update, so the kit-update ECO's database can use any
 of them. The counts are those of the base's final layout (runs spares-01
-and release-1.3).
+and release-1.4).
 
 ==================== ============================= =======
 Type                 Use in a patch                Count
@@ -655,8 +655,8 @@ more than eight loads, a spare that is not don't-touch and fixed, a spare in
 use that the level does not list, a spare or tie within a halo or the edge
 keep-out, and a logic cell more than 105 um from the centre of a full
 cluster. The 5 um above the reach allow for the moves of legal placement. On
-the base the largest distance is 100.5 um, and half the logic cells lie
-within 61.6 um, 90% within 85.2 um and 99% within 94.3 um.
+the base the largest distance is 100.3 um, and half the logic cells lie
+within 61.9 um, 90% within 85.3 um and 99% within 94.7 um.
 
 The base has no spare flops. A flop that is placed but unclocked cannot be
 used without joining the clock tree, which changes the tree's balance and
@@ -701,12 +701,13 @@ Register                Next state in revision B
                         select OR STATUS select))
 ======================= ===================================================
 
-The ID select, the STATUS select and the inverted write access are nets of
-the ECO's netlist. The patch script finds them among the 2,728 nets of the
+The ID select, the STATUS select and the write access are nets of the
+ECO's netlist. The patch script finds them among the 2,719 nets of the
 registers' fan-in by their truth tables over ``reg_addr``, ``reg_req`` and
 ``reg_write``, computed from the cells' Liberty functions. Four spares carry
-the terms: a ``nor2`` of the two selects, a ``nor2`` of that and the
-inverted write access, and an ``or2`` in front of each register's D pin.
+the terms: an ``or2`` of the two selects, an ``and2`` of that and the
+write access, and an ``or2`` in front of each register's D pin. Where the
+write access is found only inverted, the first two are ``nor2`` gates.
 Each is the nearest unused spare of its type to its register whose pins the
 router can reach past the held wires. Before routing, the script checks that
 each new D net computes the function in the table. The spares' inputs leave
@@ -716,17 +717,14 @@ their tie nets, and their tie cells stay in place.
 -----------------------
 
 Every net that the patch does not change keeps its wires and vias: they are
-held as special wires while the 12 changed nets are routed on Metal1 to
+held as special wires while the 13 changed nets are routed on Metal1 to
 Metal5, and the router mends an antenna only by a change of layer. No cell
 is added, removed, moved or resized, so the fillers stay as they are.
 ``make revb-check-wiring`` compares the two levels' DEF files net by net,
 and the sign-off's frozen check compares the base layers. Timing rests on
 the spares alone. At the updated slow corner ``reg_rdata[0]`` keeps
-0.921 ns of setup slack and ``reg_error`` 1.400 ns, against 1.742 and
-2.158 ns in the ECO. The block's worst slack falls to +0.193 ns, from
-+0.353 ns in the ECO, on ``reg_rdata[16]``: the ID select that the patch
-takes is the net of an ``sg13g2_inv_1`` that also feeds the other read data
-bits, and the two spare inputs and their wire bring it to 207 fF.
+1.229 ns of setup slack and ``reg_error`` 2.585 ns, against 1.533 and
+3.519 ns in the ECO, and the block's worst slack is the ECO's.
 ``make revb-timing`` reports ``reg_rdata[0]`` and ``reg_error`` only.
 
 13 Known weaknesses
@@ -743,9 +741,9 @@ and are not resolved.
 * The page reserve and the progress argument of the receive lanes assume that
   each channel delivers a source's fragments in order and that an aggregate's
   two fragments together hold at most 512 payload words.
-* Two mutants survive the testbench of release 1.3, mutants 90 and 104.
+* Two mutants survive the testbench of release 1.4, mutants 90 and 104.
   Mutant 28, which survived in release 1.1, is killed by the test
-  ``lone_page``. Mutant 90, which also survived in releases 1.0 and 1.1,
+  ``lone_page``. Mutant 90, which also survived in releases 1.0 to 1.3,
   is equivalent to the design, but the proof of the mutant check does not
   finish on it. It holds the distributor's cut-page
   compare (``walk_index == cut_data[8:4]``) at 1 where it enables the write

@@ -10,7 +10,7 @@ Lingcod-AGG runs
 Each run that decided something has a record in this folder. Its pictures
 are drawn by ``make picture`` (place-01 to route-02 by earlier versions of
 the picture scripts, eco-02 by ``make eco-picture``; signoff-05,
-release-1.0, release-1.1, release-1.2 and release-1.3 show the base, spares-01 the base with its
+release-1.0 to release-1.4 show the base, spares-01 the base with its
 spare groups, revb-01 revision B), and ``signoff.csv`` is
 written by the sign-off command's ``--record``. The table lists them in
 order. Times are slack at the slow corner (1.08 V, 125 C) with 5% OCV and the
@@ -87,4 +87,12 @@ release-1.3 7f604ff  ECO sign-off +0.353   0.000     +0.093    n/a       0     1
                                                                                              85 min beside the base
 release-1.3 7f604ff  rev. B       +0.193   0.000     +0.093    n/a       0     1.372 cells  PASS: rev. B, 12 nets,
                                                                                              worst path reg_rdata[16]
+release-1.4 65ac574  sign-off     +0.645   0.000     +0.064    0 short   0     1.408 cells  FAIL: rtl check in error,
+                                                                                             lane arrays read as memory
+release-1.4 b5bad0a  sign-off     +0.697   0.000     +0.096    0 short   0     1.387 cells  PASS: base, new layout of
+                                                                                             the mended RTL, 75 min
+release-1.4 b5bad0a  ECO sign-off +0.316   0.000     +0.096    n/a       0     1.388 cells  PASS: ECO, 0.15% changed,
+                                                                                             75 min beside the base
+release-1.4 b5bad0a  rev. B       +0.317   0.000     +0.096    n/a       0     1.388 cells  PASS: rev. B, 13 nets on
+                                                                                             4 spares, 79 min
 =========== ======== ============ ======== ========= ========= ========= ===== ============ ===========================
