@@ -162,12 +162,9 @@ case of this list that applies:
    used.
 3. The matching entry has b0 + b1 = 0 (``TX_NO_LOADING``).
 4. The frame buffer has no free page for it, or its queue has no room for
-   it (``TX_NO_BUFFER``). A queue holds one closed aggregate that waits to be
-   taken for sending (section 3.3) beside the aggregate that it fills.
-   Aggregates already taken do not count against this room. While a closed
-   aggregate waits, a frame that would close the aggregate being filled, or
-   that arrives after that aggregate has closed, needs a third aggregate and
-   is dropped.
+   it (``TX_NO_BUFFER``). A queue holds up to two aggregates that are not
+   yet taken for sending (section 3.3), closed or being filled. A frame that
+   needs a third is dropped.
 
 Any other frame is accepted (``TX_FRAMES``) and queued for the destination
 node (the index of the matching entry) and its class. The node table in force
@@ -207,11 +204,12 @@ because closes are made one a cycle.
 Closed aggregates are taken for sending one at a time, in the scheduler's
 order. High-class aggregates are taken before any low-class one. Within a
 class, nodes are served round robin, and each queue gives up its aggregates
-in the order they closed. Besides the aggregates whose fragments have
-started, up to three taken aggregates wait (in the scheduler's output
-register, the split and the page walk), and all are sent in the order they
-were taken. These rules therefore decide only which of the aggregates not
-yet taken is taken next. Frames keep their order within a queue.
+in the order they closed. Besides the aggregate on the channels and one
+started that waits for them (section 3.5), up to three taken aggregates wait
+(in the scheduler's output register, the split and the page walk), and all
+are sent in the order they were taken. These rules therefore decide only
+which of the aggregates not yet taken is taken next. Frames keep their order
+within a queue.
 
 3.4 Aggregate and fragment format
 ---------------------------------
@@ -286,12 +284,11 @@ fragment that ends earlier is followed by the fewest fill words that make it
 end in symbol S' or later. Where its channel carries 4 bytes or more a
 symbol, both fragments of the aggregate therefore end on the same symbol.
 
-The two fragments of an aggregate start together, once both channels have
-finished the previous aggregate.
-
-An aggregate is counted in ``TX_AGGREGATES`` when its fragments start, 2
-cycles before their first header words are offered on ``bbN_tx`` at the
-earliest.
+An aggregate is started, and counted in ``TX_AGGREGATES``, at least 2 cycles
+before its header words are offered on ``bbN_tx``; that can be while the
+previous aggregate's last words are still on a channel. Header word 0 is
+offered once both channels have finished the previous aggregate, in the same
+cycle on both channels for a pair.
 
 3.6 Sequence numbers
 --------------------
